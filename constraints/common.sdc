@@ -22,8 +22,18 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
 # PORT CLOCKS
+# The reset and test inputs count from port_clock. The data ports count from each clock in
+# data_port_clocks (default port_clock), one set of delays per clock, so that in shift mode a
+# port that reaches registers on several phases is timed against each phase's own arrival.
 set outside [at_mean_arrival $port_clock]
 set tclk_outside [at_mean_arrival tclk]
+if {![info exists data_port_clocks]} {
+  set data_port_clocks [list $port_clock]
+}
+set data_outsides {}
+foreach data_port_clock $data_port_clocks {
+  lappend data_outsides [at_mean_arrival $data_port_clock]
+}
 
 # RESETS
 # rst_n asserts asynchronously through its synchronizer into every register and port gate.
@@ -40,26 +50,32 @@ set_false_path -hold -from [get_ports trst_n]
 # CU PORTS
 set cu_inputs [get_ports {cu*_req_valid cu*_req_wave* cu*_req_addr* cu*_rsp_credit}]
 set cu_outputs [get_ports {cu*_req_ready cu*_rsp_valid cu*_rsp_wave* cu*_rsp_data*}]
-set_input_delay {*}$outside -max 375 $cu_inputs
-set_input_delay {*}$outside -min 0 $cu_inputs
-set_output_delay {*}$outside -max 375 $cu_outputs
-set_output_delay {*}$outside -min 0 $cu_outputs
+foreach data_outside $data_outsides {
+  set_input_delay {*}$data_outside -max 375 -add_delay $cu_inputs
+  set_input_delay {*}$data_outside -min 0 -add_delay $cu_inputs
+  set_output_delay {*}$data_outside -max 375 -add_delay $cu_outputs
+  set_output_delay {*}$data_outside -min 0 -add_delay $cu_outputs
+}
 
 # L2 PORTS
 set l2_inputs [get_ports {l2_req_ready l2_rsp_valid l2_rsp_kind l2_rsp_id* l2_rsp_beat l2_rsp_data*}]
 set l2_outputs [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_rsp_credit}]
-set_input_delay {*}$outside -max 470 $l2_inputs
-set_input_delay {*}$outside -min 0 $l2_inputs
-set_output_delay {*}$outside -max 470 $l2_outputs
-set_output_delay {*}$outside -min 0 $l2_outputs
+foreach data_outside $data_outsides {
+  set_input_delay {*}$data_outside -max 470 -add_delay $l2_inputs
+  set_input_delay {*}$data_outside -min 0 -add_delay $l2_inputs
+  set_output_delay {*}$data_outside -max 470 -add_delay $l2_outputs
+  set_output_delay {*}$data_outside -min 0 -add_delay $l2_outputs
+}
 
 # TEST AND STATUS PORTS
 set test_inputs [get_ports {test_mode scan_en}]
 set status_outputs [get_ports {bist_done bist_fail* err_tag_parity}]
 set_input_delay {*}$outside -max 375 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 375 $status_outputs
-set_output_delay {*}$outside -min 0 $status_outputs
+foreach data_outside $data_outsides {
+  set_output_delay {*}$data_outside -max 375 -add_delay $status_outputs
+  set_output_delay {*}$data_outside -min 0 -add_delay $status_outputs
+}
 
 # SCAN PHASE
 set_output_delay {*}$tclk_outside -max 375 [get_ports scan_phase*]

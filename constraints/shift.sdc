@@ -20,7 +20,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports clk]
 
 # BOUNDARY AND PORTS
+# The reset and test inputs count from tclk. The CU, L2 and status ports reach scan flops on
+# all four phases, whose trees are some 700 ps longer than tclk's path to the phase counter,
+# so they count from each phase's mean arrival instead of tclk's.
 set port_clock tclk
+set data_port_clocks {tclk_ph0 tclk_ph1 tclk_ph2 tclk_ph3}
 source [file join $constraints common.sdc]
 
 # SCAN PORTS
