@@ -21,16 +21,37 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offse
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-# The offset places the centre of the first strap, which is the VDD one.
+# Each bump feeds a bundle of six straps that fills its 16 um pad, because
+# M8 and M9 are no thicker than M7 and the deck allows straps 2 um wide at
+# most. A single 1.6 um strap on each bump dropped 12.5% of the supply at the
+# workload. The first bundle is VDD's, the VSS bundles stand 25 um on.
 set bump_pitch 50.0
 set bump_x 25.0
 set bump_y 25.0
-set bump_width 1.6
-set rail_spacing [expr { $bump_pitch / 2 - $bump_width }]
-add_pdn_stripe -grid core -layer M8 -width $bump_width -spacing $rail_spacing -pitch $bump_pitch \
-  -offset [expr { $bump_y - $core_y }] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $bump_width -spacing $rail_spacing -pitch $bump_pitch \
-  -offset [expr { $bump_x - $core_x }] -starts_with POWER
+set strap_width 1.6
+set strap_step 2.6
+set bundle_straps 6
+set rail_spacing [expr { $bump_pitch / 2 - $strap_width }]
+for { set strap 0 } { $strap < $bundle_straps } { incr strap } {
+  set shift [expr { ($strap - ($bundle_straps - 1) / 2.0) * $strap_step }]
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_spacing -pitch $bump_pitch \
+    -offset [expr { $bump_y + $shift - $core_y }] -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $rail_spacing -pitch $bump_pitch \
+    -offset [expr { $bump_x + $shift - $core_x }] -starts_with POWER
+}
+
+# EDGE BUNDLES
+# No VDD bump lies near the north and east edges, and no VSS bump near the
+# south and west edges. A bundle of four straps runs along each such edge, fed
+# through the bump bundles that cross it, so the edge cells are not left to M7.
+set edge_straps 4
+set edge_pitch [expr { $edge_straps * $strap_step }]
+foreach {layer net centre} {M8 VDD 166.5 M9 VDD 266.5 M8 VSS 8.5 M9 VSS 9.0} {
+  set origin [expr { $layer eq "M8" ? $core_y : $core_x }]
+  set first [expr { $centre - ($edge_straps - 1) / 2.0 * $strap_step - $origin }]
+  add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr { $strap_step - $strap_width }] \
+    -pitch $edge_pitch -offset $first -nets $net -number_of_straps $edge_straps
+}
 
 # Vias between M6 and M7 and between M8 and M9 need wider cut pitches than
 # pdngen takes by default, or the cuts break the via spacing rules.
@@ -43,10 +64,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
 # Macro supply pins run across each macro on M4 and are joined by the M5 straps
-# that pass over it.
+# that pass over it. A tag macro is only 8.4 um wide, so the core straps cross
+# it once or twice and its current crowded into them. Its own grid adds M5
+# straps every 1.08 um and M6 straps every 2.7 um over it.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+  -cells {fakeram_256x128} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+define_pdn_grid -name tags -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid tags -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
+add_pdn_connect -grid tags -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 global_connect

@@ -26,7 +26,29 @@ proc strap_centres { net layer } {
       }
     }
   }
-  lsort -real -unique $centres
+  bundles [lsort -real -unique $centres]
+}
+
+# Straps less than 10 um apart form a bundle. The bundles of six straps lie
+# under the bumps, and the edge bundles of four are left out.
+proc bundles { centres } {
+  set groups {}
+  set group {}
+  foreach centre $centres {
+    if { [llength $group] > 0 && $centre - [lindex $group end] > 10.0 } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $centre
+  }
+  lappend groups $group
+  set result {}
+  foreach group $groups {
+    if { [llength $group] == 6 } {
+      lappend result [mean $group]
+    }
+  }
+  return $result
 }
 
 proc on_pitch { centres pitch } {
