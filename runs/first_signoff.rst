@@ -8,30 +8,37 @@ shift, capture and bist at SS, TT and FF with the extracted parasitics. The
 project's own checks ran on the same database and netlist afterwards, the skew
 and drop checks with sign-off's SS parasitics.
 
-The run did not finish. After 95 minutes every check had printed its verdict
-except eight: the timing audit behind clocks, sdc, constrained and exceptions
-was still working on shift mode (func, capture and bist were done), and macros,
-goals, record and levels wait for it. The run ended with the session, so these
-eight have no verdict from this run. The early run in CI passes sdc,
-constrained and exceptions on the placed database.
+The first attempt did not finish. After 95 minutes every check but eight had
+its verdict, and the timing audit of shift mode was still working when the
+session ended. The run was made again whole with ``-j 9 --record`` on the same
+database, with the configuration and constraints of 007c4d2 (shift mode's data
+ports timed against each phase, the reset crossing listed for capture and the
+two constant outputs listed). It took 126 minutes, 78 of them in the shift
+audit, and gave every check a verdict::
+
+    SIGNOFF FAIL sastamala_ifu (not signed off): 22 passed; failed: structure, crossings,
+      clocks, record; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt,
+      levels, faults
+
+Structure, crossings and record failed only on rows of ``signoff/pending``
+under which nothing failed any more. Those rows are removed, and
+``runs/signoff.csv`` now holds the run's 18 main figures.
 
 What passed
 -----------
 
 - Function: design, bench (hits per cycle 4.0, hit latency 7), coverage (100% of
-  lines and branches), mutants (28 of 30, 20 of 20), and the bench on the
+  lines and branches), mutants (28 of 30, 20 of 20), goals, and the bench on the
   synthesized and final netlists (gatesim).
 - Logic: size, equivalence of the final netlist to the synthesized one and to
-  the RTL (with ``scan_en`` and ``test_mode`` at 0), and structure but for two
-  constant outputs (below).
+  the RTL (with ``scan_en`` and ``test_mode`` at 0), structure with the lockup
+  latches and the two constant ``l2_req_id`` bits listed, and crossings.
 - Layout: placement, grid, routing (the router's checker run afresh, with no
-  open, short or wire outside the die), power, DRC (the flow's deck on 101 of the die's 504
-  windows, 50,059 markers in the 16 rules that stock blocks break too, none in
-  any other) and LVS, with the two RAMs as black boxes.
-- Timing: the corners and parasitics checks.
-
-Several of these failed only on a row of ``signoff/pending`` under which nothing
-failed any more; those rows are removed.
+  open, short or wire outside the die), power, DRC (the flow's deck on 101 of the
+  die's 504 windows, only markers in the 16 rules that stock blocks break too)
+  and LVS, with the two RAMs as black boxes.
+- Timing: corners, parasitics, sdc, constrained, exceptions and macros. Power is
+  114.1 mW at the workload.
 
 What missed
 -----------
@@ -50,12 +57,13 @@ is clocked 45 ps ahead of the register that launches it::
      1   11.1150    0.2648    0.1973    1.3259 ^ hold34509/Y (HB4xp67_ASAP7_75t_R)
                     0.0872    0.0005    1.4461 v g_bank[2].u_bank.u_data_west.u_macro/wd_in[114] (fakeram_256x128)
 
-Hold misses by 91 ps at SS in func, capture and bist on ``scan_in[27]`` into a
-chain's first flop, and by up to 619 ps in shift on 1,666 paths from the CU
-inputs into scan flops' D pins. In shift the ports are timed against ``tclk``,
-whose registers have 30 ps of latency, while the phase trees have about 700 ps;
-a scan flop does not capture D while ``scan_en`` is high, but the kit's hold
-check on D has no condition.
+Hold misses by 91 to 97 ps at SS in every mode on ``scan_in[27]`` into a
+chain's first SI pin, whose flop the leaf balance clocked 95 ps after the mean.
+In the first attempt shift also missed by up to 619 ps on 1,666 paths from the
+CU inputs into scan flops' D pins, because shift timed the ports against
+``tclk``, whose own registers have 30 ps of latency, while the phase trees have
+about 700. Shift now times the data ports against each phase's mean arrival,
+and those misses are gone.
 
 Slew misses on 1,591 pins at SS in every mode, worst 1.49 ns at the clock gate
 clones' SE pins. Placement buffered ``scan_en`` for the 404 gates; the clones
@@ -82,10 +90,15 @@ The map (``flow/ir_map.py`` from ``ir/VDD.voltage.csv``) gives each micron the
 worst drop of the pins in it, blue for none and red for the worst; macros are
 black.
 
-Crossings found the reset synchronizers unlisted in capture mode, and structure
-found ``l2_req_id[1]`` and ``l2_req_id[2]`` constant, which is the id's unused
-entry bits at ``MISS_ENTRIES`` = 2. Both are now listed in the configuration
-with their reasons, and have not been run again.
+The clocks check, which had no verdict in the first attempt, fails on three
+counts. ``tclk`` drives the phase counter, its reset synchronizer and the
+phase gates with no buffer between. 222 flops' clock pins see more than 60 ps
+of slew at TT (worst 73.5 ps), behind leaf drivers with up to 29 flops. And 11
+port registers lie more than 46.9 ps from the mean clock arrival, the reset
+synchronizer 79 ps early and ``g_port[6]``'s ``ready_q`` 64 ps late. The
+electrical check also finds 34 inputs (``scan_en``, ``test_mode`` and the scan
+inputs) with no buffer ahead of their logic, since the flow's port buffering
+skips inputs under case analysis and the scan inputs were tied off then.
 
 Own checks
 ----------
@@ -125,11 +138,10 @@ Next work
 
 - Buffer ``scan_en`` after cloning (in the flow from f0edd20), and remove the
   unloaded leaf buffers.
-- Balance the leaves again after global route, on the routes' parasitics.
+- Buffer ``tclk`` and the unbuffered inputs, upsize the leaf drivers with slow
+  clock pins, and balance the leaves again on the extracted routes, as a
+  scripted ECO stage on the routed database.
 - Give the macro write-data paths fast hold buffers, or clock the data macros
   later, and repair setup on the routed database by ECO.
-- Constrain the functional inputs in shift so that only paths that shift uses
-  are held to hold, with a written reason, and add hold margin on the scan inputs.
-- Feed the north edge and the tag macros: a VDD strap of M8 nearer the north
-  edge, and the macros' supply pins joined by more of the grid.
-- Record ``runs/signoff.csv`` with ``--record``.
+- Feed the north edge and the tag macros: M8 and M9 nearer the edges, and the
+  macros' supply pins joined by more of the grid.
