@@ -161,7 +161,11 @@ $(eval $(call back_stage,3_2_chains,scan_stitch.tcl,3_1_global))
 $(eval $(call back_stage,4_1_cts,cts.tcl,3_3_place))
 $(eval $(call back_stage,5_1_grt,global_route.tcl,4_1_cts))
 $(eval $(call back_stage,5_2_route,detail_route.tcl,5_1_grt,$(ROUTE_THREADS)))
-$(eval $(call back_stage,6_final,finish.tcl,5_2_route))
+$(eval $(call back_stage,5_3_eco,eco.tcl,5_2_route,$(ROUTE_THREADS)))
+$(eval $(call back_stage,6_final,finish.tcl,5_3_eco))
+
+# The ECO stage also sources the clock and port edits.
+$(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_clock.tcl)
 
 # The phase lists of the scan ports are generated from the chain order and
 # committed, so that the shift constraints need no flow database.
@@ -169,11 +173,12 @@ scan-phases: $(FLOW_DIR)/3_2_chains.odb
 	tclsh $(FLOW_SCRIPTS)/scan_phases.tcl $(FLOW_DIR)/3_2_chains.txt > $(FLOW_DIR)/scan_chains.tcl
 	mv $(FLOW_DIR)/scan_chains.tcl $(PROJECT_DIR)/constraints/scan_chains.tcl
 
-.PHONY: chains cts global-route route final scan-phases check-chains
+.PHONY: chains cts global-route route eco final scan-phases check-chains
 chains: $(FLOW_DIR)/3_2_chains.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 
 check-chains: $(FLOW_DIR)/3_2_chains.odb $(FLOW_DIR)/settings.tcl

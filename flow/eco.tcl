@@ -1,0 +1,378 @@
+source $::env(PROJECT_DIR)/flow/load.tcl
+set_thread_count $::env(FLOW_THREADS)
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_DIR)/reports
+
+# CHAIN HEADS
+# load_timing takes out the CLK to SI arcs of the flops on the scan inputs.
+# Once the chains are stitched those flops are the chain heads, whose hold
+# sign-off times, so their arcs are enabled again.
+set heads {}
+foreach net [get_nets -quiet scan_in*] {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if { [get_property $pin lib_pin_name] eq "SI" } {
+      lappend heads [get_cells -of_objects $pin]
+    }
+  }
+}
+if { [llength $heads] > 0 } {
+  unset_disable_timing -from CLK -to SI $heads
+}
+
+# NAME CLASHES
+# A lockup latch and the net it drives share a name, which the SPEF reader
+# takes for a pin, so the nets are renamed here as finish.tcl does.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    $net rename ${name}_net
+  }
+}
+
+set step_start [clock seconds]
+set step_times {}
+proc step_done { step } {
+  set seconds [expr { [clock seconds] - $::step_start }]
+  lappend ::step_times $step $seconds
+  puts "eco step $step $seconds s"
+  set ::step_start [clock seconds]
+}
+
+# Extraction rewrites the wires it reads (odb::orderWires), which leaves shorts
+# in a routed database. Each extraction therefore runs in a session of its
+# own on a written copy, and this session only reads the SPEF.
+proc extract { database spef } {
+  set commands "read_db $database\n"
+  append commands "extract_parasitics -ext_model_file $::flow(PLATFORM_DIR)/rcx_patterns.rules\n"
+  append commands "write_spef $spef\n"
+  exec openroad -threads $::env(FLOW_THREADS) -no_init -no_splash << $commands \
+    > [file rootname $spef].log 2>@1
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+
+  # The port budgets count from the mean clock arrival at the registers, which
+  # moves with the parasitics, so the SDC is read again on the new ones.
+  utl::teeStringBegin
+  read_sdc $::env(FLOW_SDC)
+  set messages [utl::teeStringEnd]
+  if { [regexp {\[(WARNING|ERROR)} $messages] } {
+    puts $messages
+    utl::error FLW 85 "reading $::env(FLOW_SDC) on the extracted parasitics gave warnings or errors"
+  }
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc figures { prefix } {
+  set lines {}
+  foreach scene {slow fast} {
+    lappend lines [format "%s_wns_setup_%s_ps %.1f" $prefix $scene [sta::worst_slack -scene $scene -max]]
+    lappend lines [format "%s_tns_setup_%s_ps %.1f" $prefix $scene [sta::total_negative_slack -scene $scene -max]]
+    lappend lines [format "%s_wns_hold_%s_ps %.1f" $prefix $scene [sta::worst_slack -scene $scene -min]]
+    lappend lines [format "%s_tns_hold_%s_ps %.1f" $prefix $scene [sta::total_negative_slack -scene $scene -min]]
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+    > $::reports/eco_${prefix}_setup.rpt
+  report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+    > $::reports/eco_${prefix}_hold.rpt
+
+  # sta::max_fanout_violation_count crashes in this build, so the violating
+  # pins are counted in the report.
+  set electrical $::reports/eco_${prefix}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set section ""
+  set report [open $electrical]
+  foreach line [split [read $report] \n] {
+    if { [regexp {^max (slew|capacitance|fanout)} $line -> section] } {
+      continue
+    }
+    if { [string match *VIOLATED* $line] } {
+      if { ![dict exists $counts $section] } {
+        utl::error FLW 84 "violation outside a known section of $electrical"
+      }
+      dict incr counts $section
+    }
+  }
+  close $report
+  lappend lines "${prefix}_slew_violations [dict get $counts slew]"
+  lappend lines "${prefix}_cap_violations [dict get $counts capacitance]"
+  lappend lines "${prefix}_fanout_violations [dict get $counts fanout]"
+  puts [join $lines \n]
+  return $lines
+}
+
+# PARASITICS BEFORE
+set scratch $::env(FLOW_DIR)/5_3_eco_input.odb
+write_db $scratch
+extract $scratch $::env(FLOW_DIR)/5_3_eco_before.spef
+file delete $scratch
+set before_figures [figures before]
+step_done extract_before
+
+# ROUTING LAYERS
+# The same layers and adjustments as the global route, so that the repaired
+# nets get guides like the others.
+set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) -clock M4-$::flow(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-$::flow(MAX_ROUTING_LAYER) 0.1
+
+# STATE BEFORE REPAIR
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set connections {}
+foreach net [signal_nets] {
+  if { [$net getWire] ne "NULL" } {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# A net loses its wires once its pins changed or one of its cells moved or
+# took a master of another shape, so that the detailed router routes it
+# afresh. A swap to another threshold voltage keeps the pin shapes, and with
+# them the wires.
+proc master_shapes { name } {
+  global shape_cache
+  if { [info exists shape_cache($name)] } {
+    return $shape_cache($name)
+  }
+  set master [[ord::get_db] findMaster $name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set layer_name [expr { $layer eq "NULL" ? "via" : [$layer getName] }]
+        lappend shapes [list [$mterm getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getType] in {ROUTING CUT} } {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set shape_cache($name) $shapes
+  return $shapes
+}
+
+proc changed_inst { inst } {
+  set name [$inst getName]
+  if { ![dict exists $::placed $name] } {
+    return 1
+  }
+  lassign [dict get $::placed $name] master location orient
+  if { $location ne [$inst getLocation] || $orient ne [$inst getOrient] } {
+    return 1
+  }
+  set now [[$inst getMaster] getName]
+  return [expr { $now ne $master && [master_shapes $now] ne [master_shapes $master] }]
+}
+
+set rerouted {}
+proc release_wires {} {
+  set released 0
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr { ![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net] }]
+    if { !$changed } {
+      foreach iterm [$net getITerms] {
+        if { [changed_inst [$iterm getInst]] } {
+          set changed 1
+          break
+        }
+      }
+    }
+    if { $changed } {
+      odb::dbWire_destroy $wire
+      lappend ::rerouted $name
+      incr released
+    }
+  }
+  puts "$released nets lose their wires"
+}
+
+global_route -start_incremental
+step_done record
+
+# CLOCK AND PORT EDITS
+# Leaf drivers are sized against 75 ps at SS, which is about 56 ps at TT.
+set leaf_slew_limit 75.0
+set balance_window 30.0
+source $::env(PROJECT_DIR)/flow/eco_clock.tcl
+release_wires
+step_done clock_edits
+
+# ELECTRICAL REPAIR
+# The guides that the detailed router saved do not form connected trees for
+# the resizer, which stops on them with RSZ-0074. Nets that repair changes are
+# therefore estimated from their placement, and all others keep their
+# extracted parasitics.
+# scan_en is freed from case analysis for this step, or repair passes over it.
+est::set_parasitics_src placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+release_wires
+step_done repair_design
+
+# SETUP AND HOLD REPAIR
+# repair_timing goes back to the saved guides while every net has wires. The
+# nets changed above have lost theirs, so it keeps the placement estimate.
+# Removing a buffer makes the incremental router merge the routes of two
+# nets, which fails on the saved guides (GRT-0703), so every buffer stays.
+if { [design_is_routed] } {
+  utl::warn FLW 86 "repair_design changed nothing, so repair_timing estimates on the saved guides"
+}
+repair_timing -setup -repair_tns 0 -max_iterations 300 -skip_buffer_removal
+release_wires
+step_done repair_setup
+
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+foreach pattern $::flow(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells $pattern]
+}
+release_wires
+step_done repair_hold
+
+# LEGALIZATION
+# Only new and resized cells may move: every other placed cell is locked for
+# the placer and released after it.
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $placed $name] } {
+    incr added
+    continue
+  }
+  if { [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
+    incr resized
+    continue
+  }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "$added cells added, $resized resized, [llength $locked] held in place"
+release_wires
+step_done placement
+
+# INCREMENTAL GLOBAL ROUTE
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+step_done global_route
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of an untouched net that has lost
+# its access next to a new cell. That net's wires are removed and the router
+# runs again.
+set drc_report $reports/eco_drc.rpt
+set attempts 0
+while { 1 } {
+  incr attempts
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -save_guide_updates -verbose 1
+  } message]
+  set routing [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
+  if { $pins eq {} || $attempts >= 3 } {
+    utl::error FLW 80 "detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 81 "DRT-1231 names $pin, which is no connected cell pin"
+    }
+    set net [$iterm getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+    puts "wires of [$net getName] removed for $pin"
+  }
+}
+
+if { ![file exists $drc_report] } {
+  utl::error FLW 82 "the router wrote no DRC report"
+}
+set drc [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
+set unrouted 0
+foreach net [signal_nets] {
+  if { [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
+}
+puts "detailed route violations $violations, unrouted nets $unrouted, $attempts attempts"
+step_done detailed_route
+if { $violations > 0 || $unrouted > 0 } {
+  utl::error FLW 83 "the ECO route ends with $violations DRC markers and $unrouted unrouted nets"
+}
+
+global_connect
+check_supplies
+write_stage
+
+# PARASITICS AFTER
+extract $::env(OUTPUT_DB) $::env(FLOW_DIR)/5_3_eco_after.spef
+set after_figures [figures after]
+step_done extract_after
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary [join $before_figures \n]
+puts $summary "cells_added $added"
+puts $summary "cells_resized $resized"
+puts $summary "nets_rerouted [llength [lsort -unique $rerouted]]"
+puts $summary "route_attempts $attempts"
+puts $summary "router_violations $violations"
+puts $summary [join $after_figures \n]
+foreach {step seconds} $step_times {
+  puts $summary "time_${step}_s $seconds"
+}
+close $summary
+puts [exec cat $reports/eco_summary.txt]
+report_design_area

@@ -1,0 +1,268 @@
+# Edits to the clock trees and ports on the extracted wires, ahead of timing
+# repair. The ECO stage finds the nets whose pins change and routes them again.
+
+# PORT BUFFERS
+# The flow's port buffering passes over inputs that case analysis holds, and
+# the scan inputs were tied off at the time. Each input whose net reaches
+# logic gets a buffer of its own ahead of its loads.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk tclk} } {
+    continue
+  }
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        set logic 1
+      }
+    }
+  }
+  if { !$logic } {
+    continue
+  }
+  set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  incr port_buffers
+}
+puts "port buffers: $port_buffers inputs buffered"
+
+# TEST CLOCK BUFFER
+# tclk reaches the phase counter, its reset synchronizer and the phase gates
+# directly, and the tree builder was given only the register trees. One clock
+# buffer drives them all.
+set tclk_net [[$block findBTerm tclk] getNet]
+set pins {}
+foreach iterm [$tclk_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if { [llength $pins] > 0 } {
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+    -buffer_name tclk_buffer -net_name tclk_buffer_net
+}
+puts "test clock buffer: [llength $pins] loads"
+
+# LEAF DRIVERS
+# Sign-off holds clock pins to 60 ps of slew at TT. A leaf driver whose flops
+# see more than leaf_slew_limit at SS is taken one size up.
+set larger {
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+}
+set slow_drivers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$master isSequential] || [regexp {^(ICG|DLL)} [$master getName]] } {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set slew [get_property $pin slew_max]
+  if { [string is double -strict $slew] && $slew > $leaf_slew_limit } {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set upsized 0
+foreach name [dict keys $slow_drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if { [dict exists $larger $master] } {
+    replace_cell $cell [dict get $larger $master]
+    incr upsized
+  }
+}
+puts "leaf drivers: [dict size $slow_drivers] with slow clock pins, $upsized taken one size up"
+
+# CLOCK BALANCE
+# The tree stage balances the leaves on estimated wires, and the routed tree
+# came out with a late tail of delay chains and clock gate clones. A unit is a
+# clock gate with its flops, or the ungated flops of one leaf net. A unit more
+# than balance_window from the median flop arrival is moved once: a late unit
+# behind a delay buffer of the tree stage is taken off that buffer, another
+# late clock gate moves to an earlier tree net of its sub-tree within 50 um,
+# and an early unit gets a delay buffer ahead of it.
+
+proc balance_tree { net } {
+  global balance_tree_cache
+  set name [$net getName]
+  if { [info exists balance_tree_cache($name)] } {
+    return $balance_tree_cache($name)
+  }
+  set tree -1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set driver [$iterm getInst]
+    if { [regexp {u_tree_mux_(\d)$} [$driver getName] -> tree] } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set input NULL
+    if { [string match ICG* $master] } {
+      set input [[$driver findITerm CLK] getNet]
+    } elseif { [string match BUF* $master] || [string match INV* $master] } {
+      set input [[$driver findITerm A] getNet]
+    }
+    if { $input ne "NULL" } {
+      set tree [balance_tree $input]
+    }
+  }
+  set balance_tree_cache($name) $tree
+  return $tree
+}
+
+proc balance_arrival { iterm } {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc balance_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Flops on the register trees, by unit
+set balance_units {}
+set balance_values {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$master isSequential] || [regexp {^(ICG|DLL)} [$master getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if { [balance_tree $net] < 0 } {
+    continue
+  }
+  set value [balance_arrival $clock_pin]
+  if { ![string is double -strict $value] || abs($value) > 1e6 } {
+    continue
+  }
+  lappend balance_values $value
+  set driver [balance_driver $net]
+  if { $driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]] } {
+    dict lappend balance_units [list gate [$driver getName]] $clock_pin $value
+  } else {
+    dict lappend balance_units [list leaf [$net getName]] $clock_pin $value
+  }
+}
+set balance_values [lsort -real $balance_values]
+set count [llength $balance_values]
+set median [lindex $balance_values [expr { $count / 2 }]]
+puts [format "clock balance: %d flops from %.1f to %.1f ps, median %.1f, window %.0f ps" \
+  $count [lindex $balance_values 0] [lindex $balance_values end] $median $balance_window]
+
+# Earlier tree nets to move late gates to
+set candidates {}
+foreach tree {0 1 2 3} {
+  set queue [list [[[$block findInst u_clock_root.u_tree_mux_$tree] findITerm Y] getNet]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if { [$output getNet] eq "NULL" } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend candidates [list $tree [$output getNet] [balance_arrival $output] $x $y]
+      lappend queue [$output getNet]
+    }
+  }
+}
+
+set bypassed 0
+set moved 0
+set delayed 0
+set unchanged 0
+set radius [ord::microns_to_dbu 50]
+dict for {key pairs} $balance_units {
+  lassign $key kind name
+  set pins {}
+  set values {}
+  foreach {pin value} $pairs {
+    lappend pins $pin
+    lappend values $value
+  }
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  if { abs($mean - $median) <= $balance_window } {
+    continue
+  }
+  if { $kind eq "gate" } {
+    set pins [list [[$block findInst $name] findITerm CLK]]
+  }
+  set net [[lindex $pins 0] getNet]
+  set driver [balance_driver $net]
+
+  # Late behind a delay buffer: its loads go to the buffer's input
+  if { $mean > $median && $driver ne "NULL" && [string match clock_delay_* [$driver getName]] } {
+    set input [[$driver findITerm A] getNet]
+    set gain [expr { [balance_arrival [$driver findITerm Y]] - [balance_arrival [$driver findITerm A]] }]
+    if { $mean - $gain >= $median - $balance_window } {
+      foreach pin [$net getITerms] {
+        if { [$pin isInputSignal] } {
+          $pin disconnect
+          $pin connect $input
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr bypassed
+      continue
+    }
+  }
+
+  # Late gate: an earlier tree net of its sub-tree nearby
+  if { $mean > $median && $kind eq "gate" } {
+    set pin [lindex $pins 0]
+    set tree [balance_tree $net]
+    set below [expr { $mean - [balance_arrival $pin] }]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best NULL
+    set best_error [expr { $mean - $median }]
+    foreach candidate $candidates {
+      lassign $candidate candidate_tree candidate_net net_arrival x y
+      if { $candidate_tree != $tree || $candidate_net eq $net || abs($x - $pin_x) + abs($y - $pin_y) > $radius } {
+        continue
+      }
+      set error [expr { abs($net_arrival + $below + 10.0 - $median) }]
+      if { $error < $best_error - 10.0 } {
+        set best $candidate_net
+        set best_error $error
+      }
+    }
+    if { $best ne "NULL" } {
+      $pin disconnect
+      $pin connect $best
+      incr moved
+      continue
+    }
+  }
+
+  # Early: a delay buffer ahead of the unit
+  if { $mean < $median } {
+    set sta_pins [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pins \
+      -buffer_name clock_balance_$delayed -net_name clock_balance_net_$delayed
+    incr delayed
+    continue
+  }
+  incr unchanged
+}
+puts "clock balance: $bypassed delay buffers bypassed, $moved gates moved, $delayed units delayed, $unchanged left"
