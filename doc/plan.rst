@@ -493,14 +493,16 @@ The power grid has these layers.
 
 - M1 and M2 rails on the rows.
 - M5 vertical straps, 0.12 um wide, a VDD and VSS pair every 5.4 um, over the macros
-  too, where they meet the macros' M4 power pins.
-- M6 horizontal straps, 0.288 um wide, a pair every 5.4 um in the strips and five
-  pairs over the band (every 16.8 um of its height). No macro pin is more than about
-  8.4 um of M5 from M6.
-- M7 vertical straps, 0.288 um wide, a pair every 10.8 um.
+  too, where they meet the macros' M4 power pins. Over each tag macro a pair every
+  1.08 um.
+- M6 horizontal straps, 0.288 um wide, a pair every 20 um across the core, so no macro
+  pin is more than about 10 um of M5 from M6. Over each tag macro a pair every 2.7 um.
+- M7 vertical straps, 0.544 um wide, a pair every 10.8 um.
 - M8 and M9 straps fed from VDD and VSS bumps on 50 um grids, the VSS grid offset by
-  25 um in x and y. Sign-off is given each bump as feed points on the M9 straps under
-  its pad.
+  25 um in x and y. Under each bump a bundle of six straps, 1.6 um wide and 2.6 um
+  apart, fills the 16 um pad, since the deck allows no strap wider than 2 um. A
+  bundle of four runs along each edge that no bump of that rail is near. Sign-off is
+  given each bump as three feed points along each strap under its pad.
 
 Signals stay on M1 to M7.
 
@@ -663,7 +665,9 @@ The data macros are the worst M5 load (estimates, from the SRAM power).
   the M5 share.
 - With M6 only in the strips the M5 run is the whole 84 um, and the same formula
   gives 64 mV, or 10%. The band carries M6 straps for this reason.
-- The tag macros stand in the strips under straps 5.4 um apart and drop under 1 mV.
+- A tag macro is 8.4 um wide, so the core's M5 straps cross it once or twice, and
+  each macro's power is drawn at one point in sign-off's analysis. The tag macros
+  get their own M5 and M6 straps for this reason.
 
 In shift the worst phase's energy is drawn within its 2.5 ns window. Each 50 um bump
 area of the 45,900 um² core holds about 800 flops, and with the bit assignment
