@@ -57,12 +57,13 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make -j2 test` | the test command, which CI runs: the bench, mutants and coverage through `signoff`, synthesis and global placement, `signoff run --early` on the placed database, and the floorplan check with its failure on a damaged database |
 | `make bench`, `make mutants`, `make coverage` | one function check alone, through `signoff` |
 | `make model` | the Murphi models (outside CI; about ten minutes on four threads) |
-| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
+| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks below (hours; outside CI) |
 | `make scan-shift`, `make mbist-netlist`, `make reset-x` | the Icarus runs of the final netlist: scan shift through all chains, MBIST, four-state reset |
 | `make check-skew`, `make check-shares`, `make check-ir-shift` | skew and phase offsets, SLVT and hold-buffer shares with utilization, and static drop in shift, on the final database with sign-off's parasitics |
 | `make scan-shift-bad` and the other `-bad` targets | each own check on a damaged input, passing only when the check fails |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, SPEF, SDC per mode, netlist and chain order |
+| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, the leaves balanced again, slew, setup and hold repair, and the changed nets routed again (about an hour) |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
 The front stages run on eight threads, the back-end stages on six and detailed routing on ten, so runs repeat exactly.
