@@ -114,7 +114,7 @@ belongs to the first full pass say that it has not been run.
        at their pins, and along the north edge, which the top VDD strap of M8 at
        y = 125 um feeds from one side (First sign-off run, with the map). In
        shift, ``make check-ir-shift`` reads 1.65% at 1.25 times. With a bundle
-       of six M8 and M9 straps under each bump, edge bundles and a denser grid
+       of three M8 and M9 straps under each bump, edge straps and a denser grid
        over the tag macros, the workload drop on the next routed database is
        4.47% on VDD and 3.53% on VSS (Bundled grid and the ECO stage). Not
        closed.

@@ -499,10 +499,11 @@ The power grid has these layers.
   pin is more than about 10 um of M5 from M6. Over each tag macro a pair every 2.7 um.
 - M7 vertical straps, 0.544 um wide, a pair every 10.8 um.
 - M8 and M9 straps fed from VDD and VSS bumps on 50 um grids, the VSS grid offset by
-  25 um in x and y. Under each bump a bundle of six straps, 1.6 um wide and 2.6 um
-  apart, fills the 16 um pad, since the deck allows no strap wider than 2 um. A
-  bundle of four runs along each edge that no bump of that rail is near. Sign-off is
-  given each bump as three feed points along each strap under its pad.
+  25 um in x and y. Under each bump a bundle of three straps, 1.6 um wide and 5.2 um
+  apart, covers the 16 um pad, since the deck allows no strap wider than 2 um. More
+  straps of a rail run 10.4 um apart along each edge that no bump of that rail is
+  near. Sign-off is given each bump as three feed points along each strap under its
+  pad.
 
 Signals stay on M1 to M7.
 

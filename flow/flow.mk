@@ -161,10 +161,12 @@ $(eval $(call back_stage,3_2_chains,scan_stitch.tcl,3_1_global))
 $(eval $(call back_stage,4_1_cts,cts.tcl,3_3_place))
 $(eval $(call back_stage,5_1_grt,global_route.tcl,4_1_cts))
 $(eval $(call back_stage,5_2_route,detail_route.tcl,5_1_grt,$(ROUTE_THREADS)))
-$(eval $(call back_stage,5_3_eco,eco.tcl,5_2_route,$(ROUTE_THREADS)))
-$(eval $(call back_stage,6_final,finish.tcl,5_3_eco))
+$(eval $(call back_stage,6_final,finish.tcl,5_2_route))
 
-# The ECO stage also sources the clock and port edits.
+# The ECO stage on the routed database stands beside the flow: its detailed
+# route has not yet ended clean, so the final stage still reads 5_2_route. It
+# also sources the clock and port edits.
+$(eval $(call back_stage,5_3_eco,eco.tcl,5_2_route,$(ROUTE_THREADS)))
 $(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_clock.tcl)
 
 # The phase lists of the scan ports are generated from the chain order and

@@ -21,10 +21,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offse
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-# Each bump feeds a bundle of six straps that fills its 16 um pad, because
-# M8 and M9 are no thicker than M7 and the deck allows straps 2 um wide at
-# most. A single 1.6 um strap on each bump dropped 12.5% of the supply at the
-# workload. The first bundle is VDD's, the VSS bundles stand 25 um on.
+# Each bump feeds a bundle of straps under its 16 um pad, because M8 and M9
+# are no thicker than M7 and the deck allows straps 2 um wide at most. Six
+# straps 2.6 um apart are asked for, and pdngen keeps every other one, so three
+# straps 5.2 um apart stand under each pad. The first bundle is VDD's, the VSS
+# bundles stand 25 um on.
 set bump_pitch 50.0
 set bump_x 25.0
 set bump_y 25.0
@@ -40,10 +41,11 @@ for { set strap 0 } { $strap < $bundle_straps } { incr strap } {
     -offset [expr { $bump_x + $shift - $core_x }] -starts_with POWER
 }
 
-# EDGE BUNDLES
+# EDGE STRAPS
 # No VDD bump lies near the north and east edges, and no VSS bump near the
-# south and west edges. A bundle of four straps runs along each such edge, fed
-# through the bump bundles that cross it, so the edge cells are not left to M7.
+# south and west edges. Four more straps of that rail run along each such
+# edge, 10.4 um apart, and pdngen drops those that come too close to another
+# strap.
 set edge_straps 4
 set edge_pitch [expr { $edge_straps * $strap_step }]
 foreach {layer net centre} {M8 VDD 166.5 M9 VDD 266.5 M8 VSS 8.5 M9 VSS 9.0} {

@@ -29,13 +29,14 @@ proc strap_centres { net layer } {
   bundles [lsort -real -unique $centres]
 }
 
-# Straps less than 10 um apart form a bundle. The bundles of six straps lie
-# under the bumps, and the edge bundles of four are left out.
+# Straps less than 6 um apart form a bundle. A bundle of three or more
+# straps on the 50 um pitch from the first lies under a row or column of
+# bumps, and the edge bundles off that pitch are left out.
 proc bundles { centres } {
   set groups {}
   set group {}
   foreach centre $centres {
-    if { [llength $group] > 0 && $centre - [lindex $group end] > 10.0 } {
+    if { [llength $group] > 0 && $centre - [lindex $group end] > 6.0 } {
       lappend groups $group
       set group {}
     }
@@ -44,9 +45,17 @@ proc bundles { centres } {
   lappend groups $group
   set result {}
   foreach group $groups {
-    if { [llength $group] == 6 } {
-      lappend result [mean $group]
+    if { [llength $group] < 3 } {
+      continue
     }
+    set centre [mean $group]
+    if { [llength $result] > 0 } {
+      set steps [expr { ($centre - [lindex $result 0]) / 50.0 }]
+      if { abs($steps - round($steps)) * 50.0 > 2.0 } {
+        continue
+      }
+    }
+    lappend result $centre
   }
   return $result
 }

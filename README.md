@@ -8,26 +8,26 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The full design has been routed to GDS and given a whole `signoff run` in all four modes at the slow and fast corners with extracted parasitics, and it still misses setup, hold, slew, skew and IR targets. That run gave a verdict for every check but eight (clocks, sdc, constrained, exceptions, macros, goals, record and levels), whose timing audit had not finished when the run was stopped. The figures below are from that run unless a row says otherwise. The database is the first routed database, from the clock tree of 3c7e819 and the flow of 97121b4, on the RTL of b154945; each figure names its run record in `runs/`.
+The design is **not signed off**. The full design has been routed to GDS and given a whole `signoff run` in all four modes at the slow, typical and fast corners with extracted parasitics (First sign-off run): 22 checks pass, and it still misses setup, hold, slew, clock tree and IR targets. The database was then rebuilt with a new power grid and routed again, and sign-off's grid, power, ir, slack and electrical checks ran on it (Bundled grid and the ECO stage); DRC, LVS and the other checks were not run again on it. Both databases come from the RTL of b154945. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -163.3 ps (1,271 endpoints), bist -98.5 ps, capture met | First sign-off run |
-| Hold in every mode at SS and FF | func, capture and bist -91.1 ps at SS from `scan_in[27]` (36 to 87 endpoints by corner); shift -618.5 ps on 1,666 CU input paths into scan flops' D pins | First sign-off run |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -156.6 ps (1,779 endpoints in func), capture met; first routed database -163.3 ps | Bundled grid and the ECO stage; First sign-off run |
+| Hold in every mode at SS and FF | -88.5 to -98.5 ps at SS in every mode from `scan_in[27]` into its chain's first SI pin; the shift misses on the CU inputs are gone since shift times them against each phase | Bundled grid and the ECO stage; First sign-off run |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | First sign-off run |
 | Coverage: 90% of lines and branches | 100% and 100%, two exclusions with reasons | First sign-off run |
 | About 50,000 cells | 55,786 logic cells at synthesis, `MISS_ENTRIES` = 2 | First placement of the full RTL |
-| Rectangle at 1.6:1, starting utilization 48% | 271.3 x 170.6 um core; 48.1% at the floorplan with scan flops, 53.7% routed | `make check-shares` on the final database |
+| Rectangle at 1.6:1, starting utilization 48% | 271.3 x 170.6 um core; 48.1% at the floorplan with scan flops, 53.8% routed | `make check-shares` on the final database |
 | Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run |
-| SLVT at most 35% of cells | 8.1% | `make check-shares` |
-| Skew under 80 ps within clk and each phase | 182.9 ps within clk; 103.4 to 124.0 ps within the phases (84.0 ps at the tree stage on estimates) | `make check-skew`; Clock tree from the sub-tree roots |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,450.2 to 2,558.3 ps | `make check-skew` |
-| Hold buffers under 8% of cell area | 6.10% (7,461 buffers) | `make check-shares` |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 12.53% on VDD and 9.51% on VSS at 1x (fails), worst at the tag macros and towards the north edge; shift 1.65% VDD and 1.48% VSS at 1.25 times | First sign-off run; `make check-ir-shift` |
+| SLVT at most 35% of cells | 8.5% | `make check-shares`, Bundled grid and the ECO stage |
+| Skew under 80 ps within clk and each phase | 177.5 ps within clk; 110.5 to 155.9 ps within the phases (84.0 ps at the tree stage on estimates); the ECO stage's leaf balance has not routed clean yet | `make check-skew`, Bundled grid and the ECO stage |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,402.0 to 2,567.8 ps | `make check-skew`, Bundled grid and the ECO stage |
+| Hold buffers under 8% of cell area | 6.19% (7,580 buffers) | `make check-shares`, Bundled grid and the ECO stage |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 4.47% on VDD and 3.53% on VSS at 1x (fails; 12.53% and 9.51% on the first routed database); shift 1.65% VDD and 1.48% VSS at 1.25 times on the first routed database | Bundled grid and the ECO stage; First sign-off run, `make check-ir-shift` |
 | Signals on M1 to M7 | routed on M2 to M7, no DRC marker from the router, grid on M8 and M9 | First routed database |
-| DRC and LVS | pass (DRC on 101 of 504 windows, black-box SRAMs) | First sign-off run |
+| DRC and LVS | pass on the first routed database (DRC on 101 of 504 windows, black-box SRAMs); not run on the rebuilt one | First sign-off run |
 | 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 459 to 460 flops; shift, capture and unload pass on all 32; MBIST passes on all 12 macros; no control output unknown after reset | `make scan-shift`, `make mbist-netlist`, `make reset-x` |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL is frozen at b154945 (see the plan, section RTL freeze).
@@ -63,7 +63,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make check-skew`, `make check-shares`, `make check-ir-shift` | skew and phase offsets, SLVT and hold-buffer shares with utilization, and static drop in shift, on the final database with sign-off's parasitics |
 | `make scan-shift-bad` and the other `-bad` targets | each own check on a damaged input, passing only when the check fails |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, SPEF, SDC per mode, netlist and chain order |
-| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, the leaves balanced again, slew, setup and hold repair, and the changed nets routed again (about an hour) |
+| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, the leaves balanced again, slew, setup and hold repair, and the changed nets routed again; it stands beside the flow until its route ends clean, so `make final` reads the detailed route |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
 The front stages run on eight threads, the back-end stages on six and detailed routing on ten, so runs repeat exactly.
