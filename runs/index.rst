@@ -18,3 +18,4 @@ named by its title in the last column.
    "Clock gate clones, stock tree", "b154945, flow of aca21d9", "global route", "-215.9", "-203,571", "-19.4", "0", "not run (detailed route stopped)", "14,297", "Clock tree from the sub-tree roots"
    "Roots-only tree with leaf balance", "b154945, flow of 3c7e819", "clock tree", "-46.9", "-6,702", "-0.7", "--", "--", "12,626", "Clock tree from the sub-tree roots"
    "First routed database", "b154945, flow of 97121b4", "GDS", "-163.3 (sign-off)", "-33,530 (sign-off)", "-91.1 (sign-off)", "0", "0 router, DRC pass", "12,491", "First routed database; First sign-off run"
+   "Bundled grid, tree of f0edd20", "b154945, flow of bd8a961", "GDS (ECO route stopped at 732 markers)", "-156.6 (sign-off)", "-64,380 (sign-off)", "-98.5 (sign-off)", "0", "0 router, DRC not run", "12,504", "Bundled grid and the ECO stage"

@@ -25,10 +25,10 @@ The design is **not signed off**. The full design has been routed to GDS and giv
 | Skew under 80 ps within clk and each phase | 177.5 ps within clk; 110.5 to 155.9 ps within the phases (84.0 ps at the tree stage on estimates); the ECO stage's leaf balance has not routed clean yet | `make check-skew`, Bundled grid and the ECO stage |
 | Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,402.0 to 2,567.8 ps | `make check-skew`, Bundled grid and the ECO stage |
 | Hold buffers under 8% of cell area | 6.19% (7,580 buffers) | `make check-shares`, Bundled grid and the ECO stage |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 4.47% on VDD and 3.53% on VSS at 1x (fails; 12.53% and 9.51% on the first routed database); shift 1.65% VDD and 1.48% VSS at 1.25 times on the first routed database | Bundled grid and the ECO stage; First sign-off run, `make check-ir-shift` |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 4.47% on VDD and 3.53% on VSS at 1x (fails; 12.53% and 9.51% on the first routed database); shift 0.86% VDD and 1.03% VSS at 1.25 times | Bundled grid and the ECO stage, `make check-ir-shift` |
 | Signals on M1 to M7 | routed on M2 to M7, no DRC marker from the router, grid on M8 and M9 | First routed database |
 | DRC and LVS | pass on the first routed database (DRC on 101 of 504 windows, black-box SRAMs); not run on the rebuilt one | First sign-off run |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 459 to 460 flops; shift, capture and unload pass on all 32; MBIST passes on all 12 macros; no control output unknown after reset | `make scan-shift`, `make mbist-netlist`, `make reset-x` |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 459 to 460 flops; shift, capture and unload pass on all 32; MBIST passes on all 12 macros; no control output unknown after reset | `make scan-shift`, `make mbist-netlist`, `make reset-x`, on both routed databases |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL is frozen at b154945 (see the plan, section RTL freeze).
 
