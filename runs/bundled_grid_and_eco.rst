@@ -113,9 +113,11 @@ them in two 25 um tiles, at (100, 25) and (125, 125) um. The stage stops with an
 error when markers are left, so it wrote no database, and the final stage
 still reads the detailed route. The ECO stage therefore stands beside the flow
 (``make eco``) until its route ends clean; ``make final`` does not run it.
-The markers' cause has not been looked into yet: the 476 delay buffers of the
-leaf balance, placed next to their flops in the densest rows, are the first
-suspect.
+The markers' cause has not been settled. The restart ran detailed_route a
+second time in the same session, and the 732 markers never changed in its last
+rounds, so the first thing to try is the restart in a fresh session; the 476
+delay buffers of the leaf balance, placed next to their flops in the densest
+rows, are the other suspect.
 
 Own checks
 ----------
