@@ -141,4 +141,6 @@ check                           figure                                          
 
 The drop in shift fell from 1.65% and 1.48% at 1.25 times. The shift drop
 check now finds the bundles under the bumps from the straps that pdngen built,
-and leaves out the edge straps off the bump pitch.
+and leaves out the edge straps off the bump pitch. With one bump per rail
+(``make check-ir-shift-bad``) it fails as it must, at 9.29% on VDD and 6.43% on
+VSS at 1.25 times.
