@@ -80,8 +80,8 @@ proc hold_test_controls {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# The tree muxes, the buffers and inverters of the register trees, and the
-# test clock buffer. The clock gates are left out: repair must be free to
+# The tree muxes, the buffers and inverters of the register trees, the test
+# clock buffer and the phase gates' buffers. The clock gates are left out: repair must be free to
 # buffer their enables, and no other clock gate master may be used anyway.
 proc clock_cells {} {
   set cells {}
@@ -97,9 +97,11 @@ proc clock_cells {} {
       }
     }
   }
-  set buffer [$::block findInst tclk_buffer]
-  if { $buffer ne "NULL" } {
-    lappend cells $buffer
+  foreach name {tclk_buffer phase_buffer_0 phase_buffer_1 phase_buffer_2 phase_buffer_3} {
+    set buffer [$::block findInst $name]
+    if { $buffer ne "NULL" } {
+      lappend cells $buffer
+    }
   }
   return [lsort -unique $cells]
 }
@@ -216,4 +218,59 @@ proc balance_sub_trees { prefix parasitics tolerance rounds } {
     }
     estimate_parasitics -$parasitics
   }
+}
+
+# PHASE GATE BUFFERS
+# The four phase gates stand beside tclk at the east edge and the tree muxes
+# near the middle of the block, about 137 um away. A phase gate's ICGx1 drove
+# that wire alone, and sign-off read 0.54 ns of slew at a tree mux input at
+# SS on the third routed database. Each phase gate output gets a clock buffer
+# beside the gate, which drives the wire to its mux. A net that already has
+# the buffer is left alone, so the procedure can run at every stage.
+proc buffer_phase_gates {} {
+  set inserted 0
+  foreach phase {0 1 2 3} {
+    set name phase_buffer_$phase
+    if { [$::block findInst $name] ne "NULL" } {
+      continue
+    }
+    set gate [$::block findInst u_clock_root.u_phase_gate_$phase.u_icg]
+    if { $gate eq "NULL" } {
+      error "buffer_phase_gates: no phase gate u_clock_root.u_phase_gate_$phase.u_icg"
+    }
+    set out [$gate findITerm GCLK]
+    set net [$out getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 0 } {
+      error "buffer_phase_gates: phase gate $phase drives nothing"
+    }
+    set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    lassign [$out getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list [um $x] [um $y]] \
+      -buffer_name $name -net_name ${name}_net
+    name_driver [lindex $loads 0] $name
+    incr inserted
+  }
+  puts "phase gate buffers: $inserted inserted"
+}
+
+# insert_buffer appends a number to the name that it is given, so the buffer
+# that now drives a load pin is renamed to the plain name, by which
+# clock_cells and later stages find it.
+proc name_driver { load name } {
+  foreach iterm [[$load getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      if { [$inst getName] ne $name } {
+        $inst rename $name
+      }
+      return $inst
+    }
+  }
+  error "name_driver: no driver on the net of [[$load getInst] getName]"
 }

@@ -160,6 +160,7 @@ set xs {}
 set ys {}
 foreach iterm [$tclk_net getITerms] {
   if { [$iterm isInputSignal] } {
+    set tclk_load $iterm
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lassign [$iterm getAvgXY] found x y
     lappend xs $x
@@ -170,7 +171,12 @@ set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
 set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
 insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list [um $x] [um $y]] \
   -buffer_name tclk_buffer -net_name tclk_buffer_net
+name_driver $tclk_load tclk_buffer
 puts "test clock buffer: [llength $pins] loads"
+
+# Each phase gate drives the wire to its tree mux through a clock buffer of
+# its own (clock_procs.tcl).
+buffer_phase_gates
 
 # CLOCK TREE
 # Clock wires are estimated on M5, which is where the tree's trunks run; the

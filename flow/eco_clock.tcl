@@ -37,18 +37,28 @@ puts "port buffers: $port_buffers inputs buffered"
 # tclk reaches the phase counter, its reset synchronizer and the phase gates
 # directly, and the tree builder was given only the register trees. One clock
 # buffer drives them all.
+# insert_buffer appends a number to the buffer's name, so the buffer is named
+# tclk_buffer again here, where clock_cells finds it.
 set tclk_net [[$block findBTerm tclk] getNet]
 set pins {}
 foreach iterm [$tclk_net getITerms] {
   if { [$iterm isInputSignal] } {
+    set tclk_load $iterm
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
 if { [llength $pins] > 1 || ([llength $pins] == 1 && ![string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]) } {
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
     -buffer_name tclk_buffer -net_name tclk_buffer_net
+  name_driver $tclk_load tclk_buffer
+} elseif { [[$tclk_load getInst] getName] ne "tclk_buffer" } {
+  [$tclk_load getInst] rename tclk_buffer
 }
 puts "test clock buffer: [llength $pins] loads"
+
+# Each phase gate drives the wire to its tree mux through a clock buffer of
+# its own (clock_procs.tcl).
+buffer_phase_gates
 
 # LEAF DRIVERS
 # Sign-off holds clock pins to 60 ps of slew at TT. A leaf driver whose flops
