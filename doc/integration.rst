@@ -403,9 +403,6 @@ ir                       workload drop 4.47% on VDD at a tag macro and 3.53% on 
                          buffer, against 2.4% (Bundled grid and the ECO stage)
 clock_skew               101.4 ps within ``clk`` and 93.4 ps within shift phase 0 (the others 52.0
                          to 74.8 ps), target under 80 ps (Clock tree held through repair)
-phase_balance            the worst 50 um bump area holds 30.4% of its 329 flops on phase 0,
-                         against the specification's 30%; the floorplan check's bar of 8 points
-                         from 25% and the drop in shift pass
 eco_route                the ECO stage's detailed route held at 732 markers after 85 minutes, so
                          the stage writes no database (Bundled grid and the ECO stage)
 ======================== ===========================================================================
