@@ -39,6 +39,7 @@ module ifu_bank #(
   output logic                          c_disabled,
   output logic                          c_slot,
   output logic [2:0]                    c_entry,
+  output logic [MISS_ENTRIES-1:0][1:0]  c_fill_select,
   output logic                          d_slot,
   output logic [2:0]                    d_entry,
   output logic                          d_half,
@@ -69,7 +70,7 @@ module ifu_bank #(
   output logic                          err_parity,
 
   // MBIST
-  input  logic                          bist_select,
+  input  logic                          bist_select_next,
   input  logic                          bist_ce,
   input  logic                          bist_we,
   input  logic [7:0]                    bist_addr,
@@ -292,6 +293,24 @@ module ifu_bank #(
     .q           (c_request_q)
   );
 
+  // FILL SELECT
+  // The line buffer half that stage C writes is decoded from stage T and registered
+  // with c_request_q's enable, so the miss table's 256-bit fill multiplexer starts
+  // from its own register and not from a decode of c_request_q in the bank.
+  logic [MISS_ENTRIES-1:0][1:0] c_fill_select_q;
+
+  always_ff @(posedge clk) begin
+    if (t_valid_q) begin
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        for (int half = 0; half < 2; half++) begin
+          c_fill_select_q[entry][half] <= (t_request_q.entry == 3'(entry)) && (t_request_q.half == half[0]);
+        end
+      end
+    end
+  end
+
+  assign c_fill_select = c_fill_select_q;
+
   // STAGE C
   logic [63:0] tag_rdata;
   logic [1:0]  way_valid;
@@ -410,6 +429,16 @@ module ifu_bank #(
     end
   end
   /* verilator lint_on MULTIDRIVEN */
+
+  // BIST SELECT
+  // Each bank keeps its own copy of the MBIST select register, loaded from the
+  // controller's next state on the same edge, so that the select of the twelve
+  // macros' input multiplexers no longer fans out from one register across the block.
+  logic bist_select;
+
+  always_ff @(posedge clk) begin
+    bist_select <= bist_select_next;
+  end
 
   // DATA RAMS
   logic         data_ce;

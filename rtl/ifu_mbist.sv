@@ -5,6 +5,7 @@ module ifu_mbist (
   input  logic       start,
   input  logic       exit,
   output logic       select,
+  output logic       select_next,
   output logic       done,
   output logic       bist_ce,
   output logic       bist_we,
@@ -143,6 +144,9 @@ module ifu_mbist (
 
   // OUTPUTS
   assign select     = select_q;
+  assign select_next = !rst_sync_n ? 1'b0 :
+                       start       ? 1'b1 :
+                       exit        ? 1'b0 : select_q;
   assign done       = done_q;
   assign bist_ce    = broadcast_ce_q;
   assign bist_we    = broadcast_we_q;

@@ -21,6 +21,7 @@ module ifu_miss_table #(
   input  logic                               c_disabled,
   input  logic                               c_slot,
   input  logic [2:0]                         c_entry,
+  input  logic [MISS_ENTRIES-1:0][1:0]       c_fill_select,
   input  logic                               d_slot,
   input  logic [2:0]                         d_entry,
   input  logic                               d_half,
@@ -422,7 +423,7 @@ module ifu_miss_table #(
         .q           (buffer_q)
       );
 
-      assign fill_select = (c_entry == 3'(entry)) & (c_half == half[0]);
+      assign fill_select = c_fill_select[entry][half];
       assign read_select = (d_entry == 3'(entry)) & (d_half == half[0]);
       assign fill_chain[2 * entry + half + 1] = fill_chain[2 * entry + half] | (buffer_q & {256{fill_select}});
       assign read_chain[2 * entry + half + 1] = read_chain[2 * entry + half] | (buffer_q & {256{read_select}});

@@ -235,6 +235,7 @@ module sastamala_ifu #(
   logic       bist_start;
   logic       bist_exit;
   logic       bist_select;
+  logic       bist_select_next;
   logic       bist_ce;
   logic       bist_we;
   logic [7:0] bist_addr;
@@ -244,19 +245,20 @@ module sastamala_ifu #(
   logic       bist_clear;
 
   ifu_mbist u_mbist (
-    .clk        (clk_tree[1]),
-    .rst_sync_n (rst_sync_n),
-    .start      (bist_start),
-    .exit       (bist_exit),
-    .select     (bist_select),
-    .done       (bist_done),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wbit  (bist_wbit),
-    .bist_check (bist_check),
-    .bist_ebit  (bist_ebit),
-    .bist_clear (bist_clear)
+    .clk         (clk_tree[1]),
+    .rst_sync_n  (rst_sync_n),
+    .start       (bist_start),
+    .exit        (bist_exit),
+    .select      (bist_select),
+    .select_next (bist_select_next),
+    .done        (bist_done),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_wbit   (bist_wbit),
+    .bist_check  (bist_check),
+    .bist_ebit   (bist_ebit),
+    .bist_clear  (bist_clear)
   );
 
   // PORT REQUEST SIDE
@@ -348,6 +350,7 @@ module sastamala_ifu #(
     logic                          c_disabled;
     logic                          c_slot;
     logic [2:0]                    c_entry;
+    logic [MISS_ENTRIES-1:0][1:0]  c_fill_select;
     logic                          d_slot;
     logic [2:0]                    d_entry;
     logic                          d_half;
@@ -425,6 +428,7 @@ module sastamala_ifu #(
       .c_disabled       (c_disabled),
       .c_slot           (c_slot),
       .c_entry          (c_entry),
+      .c_fill_select    (c_fill_select),
       .d_slot           (d_slot),
       .d_entry          (d_entry),
       .d_half           (d_half),
@@ -447,7 +451,7 @@ module sastamala_ifu #(
       .rsp_waves        (rsp_waves[bank]),
       .rsp_data         (rsp_data[bank]),
       .err_parity       (err_parity[bank]),
-      .bist_select      (bist_select),
+      .bist_select_next (bist_select_next),
       .bist_ce          (bist_ce),
       .bist_we          (bist_we),
       .bist_addr        (bist_addr),
@@ -478,6 +482,7 @@ module sastamala_ifu #(
       .c_disabled       (c_disabled),
       .c_slot           (c_slot),
       .c_entry          (c_entry),
+      .c_fill_select    (c_fill_select),
       .d_slot           (d_slot),
       .d_entry          (d_entry),
       .d_half           (d_half),
