@@ -122,6 +122,13 @@ half. The bank's 4 x ``MISS_ENTRIES`` waiter slots (8 at two entries) form one p
 shared by its entries, and one popular line can hold many waiters. A miss-queue
 place holds a CU, a wave and an address.
 
+The fill row that C writes into the data RAMs is the line buffer half named by the
+request's entry and half. That select is decoded in T from the request and
+registered beside the request register in C, one bit per line buffer half and with
+the same enable, so that the 256-bit fill multiplexer starts from a register.
+Decoded from the request register in C, it crossed from the bank into the miss
+table and fanned out to about 1,000 gates in the same cycle.
+
 The bank's disable bit is taken with each grant, re-entry and slot in stage A and
 travels down the pipeline with it, so that a lookup and the entry it opens see one
 value of the mask. The lookup in C ends in one of four ways.
@@ -462,7 +469,10 @@ from the sub-tree roots"), and later flops can only move to earlier tree nets.
   early. The global route and ECO stages take leaf drivers with slow clock pins
   one size up before they hold the tree.
 - ``tclk`` gets one clock buffer ahead of the phase counter, its synchronizer
-  and the four phase gates.
+  and the four phase gates. Each phase gate is an ``ICGx1`` beside ``tclk`` at the
+  east edge, about 137 um from its tree mux, so each gate output gets a ``BUFx12``
+  beside the gate that drives that wire. The phase gate buffers are held with the
+  ``tclk`` buffer.
 
 Each stage makes its clock edits before it repairs the data paths, so hold is
 repaired after the last clock change of the stage. The tree stage builds the clock
@@ -518,7 +528,10 @@ MBIST runs March C- (10 operations per address over 256 addresses, 2,560 cycles)
 all 12 macros in parallel at speed. The controller at the east end sends one set of
 controls to all wrappers. Each wrapper registers them once, compares the macro's
 read data and keeps a sticky fail bit, and no read data travels to the controller.
-The tag wrappers act on addresses below 64 only.
+The tag wrappers act on addresses below 64 only. The BIST select switches the
+wrappers' input multiplexers, about 400 pins per bank. Each bank keeps its own copy
+of the select register, loaded from the controller's next state on the same edge,
+so the copies always equal the controller's select and none crosses the block.
 
 Modes
 =====
@@ -776,6 +789,11 @@ C     tag macro to data macro row address     567 ps   tag bypass (40 ps), parit
                                                        row mux (40 ps), 30 um (25 ps)
 C     tag macro to miss-table registers       622 ps   hit or miss, join or allocate, free-slot
                                               (est.)   priority (400 ps)
+C     fill select register to data macro      667 ps   256 loads a select (three buffer levels,
+      write data                                       250 ps), AND-OR over four halves (100
+                                                       ps), up to 100 um (80 ps)
+C     bank's BIST select to macro inputs      667 ps   about 400 loads (three buffer levels,
+                                                       250 ps), 2:1 mux (40 ps), 60 um (48 ps)
 D     data macro to bank data register        622 ps   2:1 mux with the line buffer, 10 um
                                               (est.)
 D     line buffer to bank data register       722 ps   entry mux (150 ps), up to 80 um (64 ps)
