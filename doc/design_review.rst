@@ -633,3 +633,84 @@ built on the new grid is open.
      - The floorplan check needs strap positions in die coordinates.
      - Low
      - Open.
+
+Select review
+-------------
+
+The registered fill select, the banks' BIST select copies and the phase gate
+buffers (plan sections Misses and fills, Scan and MBIST, Clock tree and the stage C
+rows of Timing budget) were reviewed the same way, from the requirements and the
+plan alone. Twelve cases were worked and three faults found, all minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Case
+     - Description
+     - Severity
+     - Disposition and covering run
+   * - R-S1
+     - Install slots 1 and 2 of an entry in consecutive cycles, between hits. Each
+       select enters C with its own request.
+     - None
+     - Holds. ``+test=fills`` and ``+test=misses`` pass on bb433d0.
+   * - R-S2
+     - A cycle with no valid request in T. The select and the request register
+       share their enable and hold together, and no stage stalls.
+     - None
+     - Holds. ``+test=fills`` passes on bb433d0.
+   * - R-S3
+     - ``rst_n`` with slots in T and A, and the first cycle after release. The
+       stale select drives no write until a slot reloads it.
+     - None
+     - Holds. ``+test=reset`` passes on bb433d0; ``make reset-x`` is part of the
+       whole sign-off run.
+   * - R-S4
+     - The fill select row left out the wrapper's BIST mux, the wire across the
+       band and back (170 to 200 um) and the 35 ps between sub-trees, about 80 ps
+       of slack rather than 237 ps.
+     - Minor
+     - Fixed in the row. Sign-off setup in func on the next routed database
+       decides whether a copy of the select in each strip is needed.
+   * - R-S5
+     - MBIST start and exit edges, a stop in the drain and a restart. All five
+       select registers load one next-state net on one edge.
+     - None
+     - Holds. ``+test=mbist`` and ``+test=test_modes`` pass on bb433d0.
+   * - R-S6
+     - ``rst_n`` during the march. The reset is part of the next state, so every
+       copy clears with the controller.
+     - None
+     - Holds. ``+test=reset`` does not start a march before the reset, so the case
+       has no test yet.
+   * - R-S7
+     - Scan shift and capture. Each copy shares its phase with its bank's macros.
+     - None
+     - Holds. ``make scan-shift`` is part of the whole sign-off run.
+   * - R-S8
+     - Bank 1's copy has the controller's clock net and next-state net, and
+       Yosys merged such a copy in a small model.
+     - Minor
+     - The plan now says that bank 1 may use the controller's register. No
+       constraint names the copies.
+   * - R-S9
+     - The copies' next state crosses the block behind the drain logic, about
+       105 ps of slack for bank 0, and no row budgeted it.
+     - Minor
+     - Fixed: a stage C row. Sign-off setup in func and bist on the next routed
+       database covers it.
+   * - R-S10
+     - The BIST select row: about 420 loads in the bank, 329 ps of slack.
+     - None
+     - Holds, except for bank 1 if its copy is merged (R-S8).
+   * - R-S11
+     - Phase offsets with the phase gate buffers. The four paths have the same
+       cells, so the offsets move by the wire mismatch only.
+     - None
+     - Holds. The phase offsets of ``make check-skew`` on the next routed database.
+   * - R-S12
+     - Skew within a phase and hold between phases. The buffer is common to every
+       flop of its phase.
+     - None
+     - Holds. Shift hold at FF in sign-off and ``make check-skew``.

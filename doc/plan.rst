@@ -531,7 +531,10 @@ read data and keeps a sticky fail bit, and no read data travels to the controlle
 The tag wrappers act on addresses below 64 only. The BIST select switches the
 wrappers' input multiplexers, about 400 pins per bank. Each bank keeps its own copy
 of the select register, loaded from the controller's next state on the same edge,
-so the copies always equal the controller's select and none crosses the block.
+so the copies always equal the controller's select. The select wire no longer
+crosses the block, but the next state does, behind the drain logic (see Timing
+budget). Bank 1 shares sub-tree 1 and the next-state net with the controller, so
+synthesis may merge its copy into the controller's register.
 
 Modes
 =====
@@ -791,9 +794,15 @@ C     tag macro to miss-table registers       622 ps   hit or miss, join or allo
                                               (est.)   priority (400 ps)
 C     fill select register to data macro      667 ps   256 loads a select (three buffer levels,
       write data                                       250 ps), AND-OR over four halves (100
-                                                       ps), up to 100 um (80 ps)
+                                                       ps), the wrapper's BIST mux (40 ps),
+                                                       across the band and back, up to 200 um
+                                                       (160 ps), 35 ps between sub-trees
 C     bank's BIST select to macro inputs      667 ps   about 400 loads (three buffer levels,
                                                        250 ps), 2:1 mux (40 ps), 60 um (48 ps)
+C     drain state to the banks' BIST select   722 ps   drain OR in the bank (75 ps), about 260
+      copies                                           um to the controller and back (416 ps),
+                                                       next state (90 ps), 35 ps between
+                                                       sub-trees
 D     data macro to bank data register        622 ps   2:1 mux with the line buffer, 10 um
                                               (est.)
 D     line buffer to bank data register       722 ps   entry mux (150 ps), up to 80 um (64 ps)
