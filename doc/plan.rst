@@ -554,10 +554,14 @@ Setup is met in func, capture and bist, and hold in every mode, shift included.
 Size and area
 =============
 
-At ``MISS_ENTRIES`` = 2 the full RTL synthesizes to 55,827 logic cells and 14,875
-flops in 8,842 um² of cells with the project's ORFS settings (run record "Cell
-count by unit"). That is 12% over the specification's estimate of about 50,000
-cells. Logic cells leave out buffers and tie cells.
+At ``MISS_ENTRIES`` = 2 the full RTL of bb433d0 synthesizes to 54,360 logic cells
+and 14,894 flops in 8,720 um² of cells with the project's ORFS settings (the
+synthesis of the fifth routed database's run, run record "Fill and BIST selects
+registered"). That is 9% over the specification's estimate of about 50,000 cells.
+Logic cells leave out buffers and tie cells. The registered fill select took 1,467
+cells out of the fill multiplexers and added 19 flops, against 55,827 cells and
+14,875 flops at dc38aaf (run record "Cell count by unit"), where the table below
+was made.
 
 We had estimated about 14,300 flops and 43,000 cells at two entries. The flops are
 within 4% of that, so the excess is logic. The table counts each unit in a
@@ -701,12 +705,12 @@ Sizes and margins
 Cell area and core outline
 --------------------------
 
-- Synthesized cells: about 55,800 logic cells and 14,875 flops take 8,842 um² at
-  ``MISS_ENTRIES`` = 2 (ORFS synthesis, before scan flops and repair).
+- Synthesized cells: 54,360 logic cells and 14,894 flops take 8,720 um² at
+  ``MISS_ENTRIES`` = 2 (ORFS synthesis of bb433d0, before scan flops and repair).
 - Scan flops: all flops but the six of the two synchronizers and the phase counter
   become ``SDFHx1`` (0.3645 um²) in place of ``DFFHQNx1`` (0.2916 um²), which adds
-  14,869 x 0.0729 = about 1,080 um².
-- Cells before clock tree and repair: about 9,930 um².
+  14,888 x 0.0729 = about 1,085 um².
+- Cells before clock tree and repair: about 9,805 um².
 - Macros: 8 x 1,404.5 + 4 x 234.1 = 12,172 um².
 - Core at 48%: the freeze netlist's cells took about 9,850 um², and (9,850 + 12,172) / 0.48 = about 45,900 um², which at 1.6:1 is about
   271 x 169 um. At RTL freeze (b154945) the floorplan script computed the outline
