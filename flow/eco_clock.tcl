@@ -267,6 +267,13 @@ dict for {key pairs} $balance_units {
   incr unchanged
 }
 
+# The resized leaf drivers leave the estimated parasitics stale, and
+# insert_buffer then stops with EST-0104, so a stage that estimates its
+# parasitics (clock_edit_estimate) estimates them again before the inserts.
+if { [info exists clock_edit_estimate] } {
+  estimate_parasitics -$clock_edit_estimate
+}
+
 set delayed 0
 foreach pins $delays {
   set sta_pins [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
