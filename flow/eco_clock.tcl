@@ -77,16 +77,22 @@ foreach inst [$block getInsts] {
   set pin [get_pins [$inst getName]/CLK]
   set slew [get_property $pin slew_max]
   if { [string is double -strict $slew] && $slew > $leaf_slew_limit } {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set slow_drivers [$iterm getInst] 1
+      }
+    }
   }
 }
+
+# The masters are swapped in the database. replace_cell marks the drivers'
+# parasitics invalid, and the first insert_buffer after it then stops with
+# EST-0104 unless an earlier insert has already opened incremental parasitics.
 set upsized 0
-foreach name [dict keys $slow_drivers] {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
+foreach inst [dict keys $slow_drivers] {
+  set master [[$inst getMaster] getName]
   if { [dict exists $larger $master] } {
-    replace_cell $cell [dict get $larger $master]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
     incr upsized
   }
 }
@@ -265,13 +271,6 @@ dict for {key pairs} $balance_units {
     continue
   }
   incr unchanged
-}
-
-# The resized leaf drivers leave the estimated parasitics stale, and
-# insert_buffer then stops with EST-0104, so a stage that estimates its
-# parasitics (clock_edit_estimate) estimates them again before the inserts.
-if { [info exists clock_edit_estimate] } {
-  estimate_parasitics -$clock_edit_estimate
 }
 
 set delayed 0

@@ -104,7 +104,6 @@ if { $overflow == 0 } {
   # placer's legal-position search (signal 8 in pointOffMacro).
   set leaf_slew_limit 75.0
   set balance_window 25.0
-  set clock_edit_estimate global_routing
   detailed_placement
   balance_sub_trees grt_tree_delay global_routing 20.0 1
   global_route -start_incremental
