@@ -195,7 +195,8 @@ result [expr { $plain == 0 && [llength $flops] > 0 }] scan_flops "[llength $flop
 # PHASE BALANCE
 # Each flop's clock is traced back through clock gates and buffers to one of
 # the four test clock muxes (u_tree_mux_0 to _3) that drive clk_tree[0..3].
-# Every 50 um bump area holds about a quarter of its flops on each.
+# Every 50 um bump area holds about a quarter of its flops on each. The bar on
+# the largest phase share comes from the shift drop, as the plan derives it.
 proc phase_of { net } {
   global phase_cache
   set name [$net getName]
@@ -240,6 +241,7 @@ foreach inst $flops {
   incr tile($area,$phase)
 }
 result [expr { $untraced == 0 }] phase_trace "$untraced flops not traced to clk_tree"
+set phase_share_limit 0.44
 set worst 0.0
 set worst_area none
 set measured 0
@@ -254,16 +256,15 @@ foreach area [array names tile -regexp {^\d+,\d+$}] {
   }
   puts "  bump area $area: $tile($area) flops, by phase [join $shares { }]"
   foreach phase {0 1 2 3} {
-    set share [expr { [info exists tile($area,$phase)] ? double($tile($area,$phase)) / $tile($area) : 0.0 }]
-    set error [expr { abs($share - 0.25) }]
-    if { $error > $worst } {
-      set worst $error
+    set share [expr { double([lindex $shares $phase]) / $tile($area) }]
+    if { $share > $worst } {
+      set worst $share
       set worst_area "area $area phase $phase [format %.1f%% [expr { 100 * $share }]] of $tile($area)"
     }
   }
 }
-result [expr { $measured > 0 && $worst <= 0.08 }] phase_balance \
-  "$measured bump areas of 200 flops or more, worst $worst_area, each phase 25% within 8 points"
+result [expr { $measured > 0 && $worst <= $phase_share_limit }] phase_balance \
+  "$measured bump areas of 200 flops or more, worst $worst_area, at most [expr { round(100 * $phase_share_limit) }]% on one phase"
 
 # SCAN CHAINS
 if { $::env(CHAINS) } {

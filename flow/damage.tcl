@@ -1,7 +1,8 @@
 read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
 
 # Turn the first data macro found to R180 in place, for the check to catch.
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
     set location [$inst getLocation]
     $inst setPlacementStatus PLACED
@@ -12,4 +13,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
+
+# Stack 600 flops of phase 0 in the bump area at the south-west corner, for
+# the phase balance to catch.
+set dbu [$block getDefUnits]
+set moved 0
+foreach inst [$block getInsts] {
+  if { $moved == 600 } {
+    break
+  }
+  set clock [$inst findITerm CLK]
+  if { ![string match SDFH* [[$inst getMaster] getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL" } {
+    continue
+  }
+  if { [string match {*g_phase\[0\].gclk} [string map {\\ {}} [[$clock getNet] getName]]] } {
+    $inst setLocation [expr { 20 * $dbu }] [expr { 20 * $dbu }]
+    incr moved
+  }
+}
+puts "moved $moved flops of phase 0 to (20, 20)"
 write_db $::env(OUTPUT_DB)

@@ -124,7 +124,8 @@ check-floorplan: $(PLACED_ODB) $(FLOW_DIR)/settings.tcl
 	INPUT_DB=$< $(FLOOR_CHECK) > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
-# The check must fail on a copy of the placed database with one data macro turned.
+# The check must fail on a copy of the placed database with one data macro
+# turned and 600 flops of one phase stacked in one bump area.
 check-floorplan-bad: $(PLACED_ODB) $(FLOW_DIR)/settings.tcl
 	INPUT_DB=$< OUTPUT_DB=$(FLOW_DIR)/damaged.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/damage.tcl \
 		> $(FLOW_LOGS)/damage.log 2>&1 || { tail -20 $(FLOW_LOGS)/damage.log; exit 1; }
@@ -132,6 +133,7 @@ check-floorplan-bad: $(PLACED_ODB) $(FLOW_DIR)/settings.tcl
 		echo "check_floorplan passed a damaged database"; exit 1; \
 	fi
 	@grep -E '^FAIL orientation' $(FLOW_LOGS)/check_floorplan_bad.log
+	@grep -E '^FAIL phase_balance' $(FLOW_LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan failed on the damaged database, as it must"
 
 # BACK END
