@@ -239,6 +239,7 @@ step_done record
 set leaf_slew_limit 75.0
 set balance_window 30.0
 detailed_placement
+set clock_edit_parasitics extracted
 source $::env(PROJECT_DIR)/flow/eco_clock.tcl
 release_wires
 step_done clock_edits

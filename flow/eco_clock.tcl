@@ -85,9 +85,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The masters are swapped in the database. replace_cell marks the drivers'
-# parasitics invalid, and the first insert_buffer after it then stops with
-# EST-0104 unless an earlier insert has already opened incremental parasitics.
 set upsized 0
 foreach inst [dict keys $slow_drivers] {
   set master [[$inst getMaster] getName]
@@ -97,6 +94,16 @@ foreach inst [dict keys $slow_drivers] {
   }
 }
 puts "leaf drivers: [dict size $slow_drivers] with slow clock pins, $upsized taken one size up"
+
+# Edits outside the resizer, the swaps above and the placer's moves, leave
+# their nets on the estimator's list of invalid parasitics, and the next
+# insert_buffer then stops with EST-0104. An estimate from the global routes
+# keeps that list, an estimate from placement empties it. On extracted
+# parasitics (the ECO stage) nothing is estimated.
+if { $clock_edit_parasitics eq "global_routing" } {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 
 # CLOCK BALANCE
 # The tree stage balances the leaves on estimated wires, and the routed tree

@@ -107,6 +107,7 @@ if { $overflow == 0 } {
   detailed_placement
   balance_sub_trees grt_tree_delay global_routing 20.0 1
   global_route -start_incremental
+  set clock_edit_parasitics global_routing
   source $::env(PROJECT_DIR)/flow/eco_clock.tcl
   estimate_parasitics -global_routing
 
