@@ -6,9 +6,8 @@ module ifu_bank_arb #(
   input  logic [3:0]      clk_tree,
   input  logic            rst_sync_n,
 
-  input  logic [7:0]      present,
+  input  logic [7:0]      port_request,
   input  logic [7:0]      aged,
-  input  logic [7:0][1:0] port_bank,
   input  logic [15:0]     weights,
 
   input  logic            slot_valid,
@@ -37,17 +36,6 @@ module ifu_bank_arb #(
     return chosen & (~chosen + 8'd1);
   endfunction
 
-  function automatic logic [2:0] encode(input logic [7:0] onehot);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int port = 0; port < 8; port++) begin
-      if (onehot[port]) begin
-        index = index | 3'(port);
-      end
-    end
-    return index;
-  endfunction
-
   // STATE
   logic       guard_q;
   logic [2:0] pointer_q;
@@ -56,37 +44,60 @@ module ifu_bank_arb #(
   logic [2:0] aged_pointer_q;
 
   // ELIGIBILITY
+  // The open term gates the chosen grant and not the requests, which keeps it off
+  // the priority logic.
   logic [7:0] request;
+  logic [7:0] aged_request;
   logic       open;
-  logic [7:0] eligible;
-  logic [7:0] aged_eligible;
   logic       use_aged;
+  logic [7:0] choice;
 
   for (genvar port = 0; port < 8; port++) begin : g_request
-    assign request[port] = present[port] & (port_bank[port] == 2'(BANK)) & ~(slot_valid & slot_cus[port]);
+    assign request[port] = port_request[port] & ~(slot_valid & slot_cus[port]);
   end
 
-  assign open          = guard_q & ~(slot_valid & (slot_bank == 2'(BANK))) & ~grant_hold;
-  assign eligible      = open ? request : 8'd0;
-  assign aged_eligible = eligible & aged;
-  assign use_aged      = aged_eligible != 8'd0;
+  assign open         = guard_q & ~(slot_valid & (slot_bank == 2'(BANK))) & ~grant_hold;
+  assign aged_request = request & aged;
+  assign use_aged     = aged_request != 8'd0;
 
   // GRANT
-  assign grant       = use_aged ? rotate_first(aged_eligible, aged_pointer_q) : rotate_first(eligible, pointer_q);
-  assign grant_valid = eligible != 8'd0;
+  assign choice      = use_aged ? rotate_first(aged_request, aged_pointer_q) : rotate_first(request, pointer_q);
+  assign grant       = choice & {8{open}};
+  assign grant_valid = open & (request != 8'd0);
 
-  // WEIGHTED POINTER
+  // POINTERS FOR EACH PORT
+  // Each port's pointer update is worked out from the registers alone, and the
+  // one-hot grant selects among them.
+  logic [7:0][2:0] pointer_after;
+  logic [7:0][1:0] run_after;
+
+  for (genvar port = 0; port < 8; port++) begin : g_pointer
+    logic same_run;
+    logic stay;
+
+    assign same_run            = (last_q == 3'(port)) & (pointer_q == last_q);
+    assign run_after[port]     = (run_q + 2'd1) & {2{same_run}};
+    assign stay                = run_after[port] < weights[2 * port +: 2];
+    assign pointer_after[port] = 3'(port) + {2'd0, ~stay};
+  end
+
   logic [2:0] granted_index;
-  logic       same_run;
+  logic [2:0] pointer_d;
   logic [1:0] run_d;
-  logic [1:0] weight;
-  logic       stay;
+  logic [2:0] aged_pointer_d;
 
-  assign granted_index = encode(grant);
-  assign same_run      = (granted_index == last_q) & (pointer_q == last_q);
-  assign run_d         = same_run ? run_q + 2'd1 : 2'd0;
-  assign weight        = weights[2 * granted_index +: 2];
-  assign stay          = run_d < weight;
+  always_comb begin
+    granted_index  = 3'd0;
+    pointer_d      = 3'd0;
+    run_d          = 2'd0;
+    aged_pointer_d = 3'd0;
+    for (int port = 0; port < 8; port++) begin
+      granted_index  = granted_index | (3'(port) & {3{grant[port]}});
+      pointer_d      = pointer_d | (pointer_after[port] & {3{grant[port]}});
+      run_d          = run_d | (run_after[port] & {2{grant[port]}});
+      aged_pointer_d = aged_pointer_d | (3'(port + 1) & {3{grant[port]}});
+    end
+  end
 
   // GUARD
   // A grant is allowed only if the miss queue could take every request between A and C plus this one.
@@ -106,12 +117,12 @@ module ifu_bank_arb #(
     end else begin
       guard_q <= guard_d;
       if (grant_valid && use_aged) begin
-        aged_pointer_q <= granted_index + 3'd1;
+        aged_pointer_q <= aged_pointer_d;
       end
       if (grant_valid && !use_aged) begin
         last_q    <= granted_index;
         run_q     <= run_d;
-        pointer_q <= stay ? granted_index : granted_index + 3'd1;
+        pointer_q <= pointer_d;
       end
     end
   end

@@ -14,7 +14,7 @@ module ifu_port_req #(
 
   input  logic        port_close,
   input  logic        granted,
-  output logic        present,
+  output logic [3:0]  bank_request,
   output logic        aged,
   output logic [3:0]  head_wave,
   output logic [38:0] head_addr
@@ -39,60 +39,150 @@ module ifu_port_req #(
 
   // HEAD
   logic        queue_busy;
+  logic        queue_full;
   logic        head_valid;
   logic [42:0] head;
+  logic        present;
 
   assign queue_busy = queue_count_q != 2'd0;
+  assign queue_full = queue_count_q == 2'd2;
   assign head_valid = queue_busy | input_valid_q;
   assign head       = queue_busy ? queue_head_q : input_q;
   assign head_wave  = head[42:39];
   assign head_addr  = head[38:0];
   assign present    = head_valid & (credit_q != 4'd0);
-  assign aged       = age_q == 5'(AGE_LIMIT);
 
-  // QUEUE UPDATE
+  // ARBITER COPIES
+  // The arbiters read these registers and not the head decode, so that the grant
+  // loop starts at a flop. Each is loaded from the next state below.
+  logic [3:0] bank_request_q;
+  logic       aged_q;
+
+  assign bank_request = bank_request_q;
+  assign aged         = aged_q;
+
+  // NEXT STATE FROM THE REGISTERS
+  // The next state is worked out for both values of the grant, and the grant
+  // selects last. The CU inputs come in after these register terms. Every term
+  // that must stay in its place is kept as a net, because synthesis otherwise
+  // folds the grant and the inputs back into the count and credit arithmetic.
+  logic busy_grant;
+
+  (* keep *) logic       queue_full_idle;
+  (* keep *) logic       queue_full_grant;
+  (* keep *) logic [1:0] count_idle;
+  (* keep *) logic [1:0] count_grant;
+  (* keep *) logic       credit_live;
+  (* keep *) logic       credit_live_after_grant;
+  (* keep *) logic [3:0] credit_up;
+  (* keep *) logic [3:0] credit_down;
+  (* keep *) logic [3:0] head_onehot_idle;
+  (* keep *) logic [3:0] head_onehot_grant;
+
+  assign count_idle              = queue_count_q + {1'b0, input_valid_q & ~queue_full};
+  assign count_grant             = queue_count_q - {1'b0, queue_busy} + {1'b0, queue_busy & input_valid_q};
+  assign queue_full_idle         = count_idle == 2'd2;
+  assign queue_full_grant        = count_grant == 2'd2;
+  assign credit_live             = credit_q != 4'd0;
+  assign credit_live_after_grant = credit_q != 4'd1;
+  assign credit_up               = credit_q + 4'd1;
+  assign credit_down             = credit_q - 4'd1;
+  assign busy_grant              = queue_full | (queue_busy & input_valid_q);
+  assign head_onehot_idle        = {3'd0, head_valid} << head[2:1];
+  assign head_onehot_grant       = {3'd0, busy_grant} << (queue_full ? queue_tail_q[2:1] : input_q[2:1]);
+
+  // ARRIVING FETCH
   logic       arrival;
-  logic       pop;
-  logic       input_granted;
-  logic [1:0] count_after_pop;
-  logic       move;
+  logic [3:0] arrival_onehot;
+
+  assign arrival        = req_valid & req_ready;
+  assign arrival_onehot = 4'd1 << req_addr[2:1];
+
+  // NEXT STATE WITHOUT A GRANT
+  // An arriving fetch and a returned credit are applied after the register terms,
+  // which keeps the paths from the CU pins short.
+  logic credit_ok_idle;
+
+  (* keep *) logic       head_load_idle;
+  (* keep *) logic       tail_load_idle;
+  (* keep *) logic       input_valid_idle;
+  (* keep *) logic       ready_idle;
+  (* keep *) logic [3:0] credit_idle;
+  (* keep *) logic [3:0] bank_request_idle;
+  (* keep *) logic       aged_idle;
+
+  assign head_load_idle    = input_valid_q & ~queue_busy;
+  assign tail_load_idle    = input_valid_q & (queue_count_q == 2'd1);
+  assign input_valid_idle  = arrival | (input_valid_q & queue_full);
+  assign ready_idle        = ~port_close & ~(queue_full_idle & input_valid_idle);
+  assign credit_idle       = rsp_credit ? credit_up : credit_q;
+  assign credit_ok_idle    = credit_live | rsp_credit;
+  assign bank_request_idle = (head_onehot_idle | (arrival_onehot & {4{arrival & ~head_valid}})) & {4{credit_ok_idle}};
+  assign aged_idle         = aged_q | (present & (age_q == 5'(AGE_LIMIT - 1)));
+
+  // NEXT STATE WITH A GRANT
+  // A grant pops the queue head, or takes the input register when the queue is
+  // empty, and the input register then drains into the queue behind the pop.
+  logic credit_ok_grant;
+
+  (* keep *) logic       head_load_grant;
+  (* keep *) logic       tail_load_grant;
+  (* keep *) logic       ready_grant;
+  (* keep *) logic [3:0] credit_grant;
+  (* keep *) logic [3:0] bank_request_grant;
+
+  assign head_load_grant    = queue_full | (input_valid_q & (queue_count_q == 2'd1));
+  assign tail_load_grant    = input_valid_q & queue_full;
+  assign ready_grant        = ~port_close & ~(queue_full_grant & arrival);
+  assign credit_grant       = rsp_credit ? credit_q : credit_down;
+  assign credit_ok_grant    = rsp_credit ? credit_live : credit_live_after_grant;
+  assign bank_request_grant = (head_onehot_grant | (arrival_onehot & {4{arrival & ~busy_grant}})) & {4{credit_ok_grant}};
+
+  // GRANT SELECT
   logic       head_load;
   logic       tail_load;
-  logic [42:0] head_next;
   logic [1:0] queue_count_d;
   logic       input_valid_d;
-  logic [1:0] occupancy_d;
+  logic       ready_d;
+  logic [3:0] credit_d;
+  logic [3:0] bank_request_d;
+  logic       aged_d;
 
-  assign arrival         = req_valid & req_ready;
-  assign pop             = granted & queue_busy;
-  assign input_granted   = granted & ~queue_busy;
-  assign count_after_pop = queue_count_q - {1'b0, pop};
+  assign head_load      = granted ? head_load_grant : head_load_idle;
+  assign tail_load      = granted ? tail_load_grant : tail_load_idle;
+  assign queue_count_d  = granted ? count_grant : count_idle;
+  assign input_valid_d  = granted ? arrival : input_valid_idle;
+  assign ready_d        = granted ? ready_grant : ready_idle;
+  assign credit_d       = granted ? credit_grant : credit_idle;
+  assign bank_request_d = granted ? bank_request_grant : bank_request_idle;
+  assign aged_d         = ~granted & aged_idle;
 
-  // The input register drains into the queue unless the queue is full, which only happens with ready low.
-  assign move          = input_valid_q & ~input_granted & (count_after_pop != 2'd2);
-  assign queue_count_d = count_after_pop + {1'b0, move};
-  assign head_load     = (pop & (queue_count_q == 2'd2)) | (move & (count_after_pop == 2'd0));
-  assign tail_load     = move & (count_after_pop == 2'd1);
-  assign head_next     = (pop & (queue_count_q == 2'd2)) ? queue_tail_q : input_q;
-  assign input_valid_d = arrival | (input_valid_q & ~input_granted & ~move);
-  assign occupancy_d   = queue_count_d + {1'b0, input_valid_d};
+  // Only a pop from a full queue loads the head from the tail. Without a grant the
+  // head loads only into an empty queue, so its data select needs no grant.
+  logic [42:0] head_next;
+
+  assign head_next = queue_full ? queue_tail_q : input_q;
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      ready_q       <= 1'b0;
-      input_valid_q <= 1'b0;
-      queue_count_q <= 2'd0;
-      credit_q      <= 4'(RSP_CREDITS);
-      age_q         <= 5'd0;
+      ready_q        <= 1'b0;
+      input_valid_q  <= 1'b0;
+      queue_count_q  <= 2'd0;
+      credit_q       <= 4'(RSP_CREDITS);
+      age_q          <= 5'd0;
+      bank_request_q <= 4'd0;
+      aged_q         <= 1'b0;
     end else begin
-      ready_q       <= ~port_close & (occupancy_d != 2'd3);
-      input_valid_q <= input_valid_d;
-      queue_count_q <= queue_count_d;
-      credit_q      <= credit_q - {3'd0, granted} + {3'd0, rsp_credit};
+      ready_q        <= ready_d;
+      input_valid_q  <= input_valid_d;
+      queue_count_q  <= queue_count_d;
+      credit_q       <= credit_d;
+      bank_request_q <= bank_request_d;
+      aged_q         <= aged_d;
       if (granted) begin
         age_q <= 5'd0;
-      end else if (present && !aged) begin
+      end else if (present && !aged_q) begin
         age_q <= age_q + 5'd1;
       end
     end
@@ -141,6 +231,10 @@ module ifu_port_req #(
         else $error("port overflow");
       assert (credit_q <= 4'(RSP_CREDITS))
         else $error("more response credits than issued");
+      assert (bank_request_q == ({3'd0, present} << head[2:1]))
+        else $error("bank request copy differs from the head");
+      assert (aged_q == (age_q == 5'(AGE_LIMIT)))
+        else $error("aged copy differs from the age counter");
     end
   end
 

@@ -262,12 +262,12 @@ module sastamala_ifu #(
   );
 
   // PORT REQUEST SIDE
-  logic [7:0]       present;
+  logic [7:0][3:0]  bank_request;
+  logic [3:0][7:0]  port_request;
   logic [7:0]       aged;
   logic [7:0]       granted;
   logic [7:0][3:0]  head_wave;
   logic [7:0][38:0] head_addr;
-  logic [7:0][1:0]  head_bank;
   logic [3:0][7:0]  grant;
   logic [3:0]       grant_valid;
 
@@ -292,31 +292,31 @@ module sastamala_ifu #(
     logic [3:0]        bank_valid;
     logic [3:0][3:0]   bank_wave;
 
-    assign head_bank[port] = head_addr[port][2:1];
-    assign granted[port]   = grant[0][port] | grant[1][port] | grant[2][port] | grant[3][port];
+    assign granted[port] = grant[0][port] | grant[1][port] | grant[2][port] | grant[3][port];
 
     ifu_port_req #(
       .HOME (port % 4)
     ) u_port (
-      .clk_tree    (clk_tree),
-      .test_enable (scan_en),
-      .rst_sync_n  (rst_sync_n),
-      .req_valid   (cu_req_valid[port]),
-      .req_ready   (cu_req_ready[port]),
-      .req_wave    (cu_req_wave[port]),
-      .req_addr    (cu_req_addr[port]),
-      .rsp_credit  (cu_rsp_credit[port]),
-      .port_close  (port_close),
-      .granted     (granted[port]),
-      .present     (present[port]),
-      .aged        (aged[port]),
-      .head_wave   (head_wave[port]),
-      .head_addr   (head_addr[port])
+      .clk_tree     (clk_tree),
+      .test_enable  (scan_en),
+      .rst_sync_n   (rst_sync_n),
+      .req_valid    (cu_req_valid[port]),
+      .req_ready    (cu_req_ready[port]),
+      .req_wave     (cu_req_wave[port]),
+      .req_addr     (cu_req_addr[port]),
+      .rsp_credit   (cu_rsp_credit[port]),
+      .port_close   (port_close),
+      .granted      (granted[port]),
+      .bank_request (bank_request[port]),
+      .aged         (aged[port]),
+      .head_wave    (head_wave[port]),
+      .head_addr    (head_addr[port])
     );
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_lane
-      assign bank_valid[bank] = rsp_mask[bank][port];
-      assign bank_wave[bank]  = rsp_waves[bank][port];
+      assign port_request[bank][port] = bank_request[port][bank];
+      assign bank_valid[bank]         = rsp_mask[bank][port];
+      assign bank_wave[bank]          = rsp_waves[bank][port];
     end
 
     ifu_rsp_xbar #(
@@ -375,21 +375,20 @@ module sastamala_ifu #(
       .BANK (bank),
       .HOME (bank)
     ) u_arb (
-      .clk_tree    (clk_tree),
-      .rst_sync_n  (rst_sync_n),
-      .present     (present),
-      .aged        (aged),
-      .port_bank   (head_bank),
-      .weights     (weights),
-      .slot_valid  (slot_valid),
-      .slot_bank   (slot_bank),
-      .slot_cus    (slot_cus),
-      .grant_hold  (grant_hold),
-      .queue_count (queue_count),
-      .t_capable   (t_capable),
-      .c_capable   (c_capable),
-      .grant       (grant[bank]),
-      .grant_valid (grant_valid[bank])
+      .clk_tree     (clk_tree),
+      .rst_sync_n   (rst_sync_n),
+      .port_request (port_request[bank]),
+      .aged         (aged),
+      .weights      (weights),
+      .slot_valid   (slot_valid),
+      .slot_bank    (slot_bank),
+      .slot_cus     (slot_cus),
+      .grant_hold   (grant_hold),
+      .queue_count  (queue_count),
+      .t_capable    (t_capable),
+      .c_capable    (c_capable),
+      .grant        (grant[bank]),
+      .grant_valid  (grant_valid[bank])
     );
 
     ifu_bank #(
