@@ -107,7 +107,10 @@ There is no spare stage, and two loops must close within one cycle.
 
 - The grant in A updates the replay queue and the registered ready of all eight ports.
   The eight ports and four arbiters are placed together in the central channel for
-  this reason.
+  this reason. Each port also keeps its request to each bank and its aged bit in
+  registers, loaded from its own next state, so that the arbiters start from flops.
+  The port works out every next state for both values of its grant, and the grant
+  is the last select before each register and clock gate enable.
 - The tag read in C sets the way bit of the data RAM row. The data RAMs are read on
   every lookup and only that bit waits for the compare. The tag macro stands next to
   the data macros' address pins to keep the path within about 30 um.
@@ -781,12 +784,14 @@ macro-to-flop path 40 ps.
 ===== ======================================= ======== ==========================================
 Stage Path                                    Budget   Work planned in it
 ===== ======================================= ======== ==========================================
-P     CU pin to input register (375 ps        447 ps   up to 160 um of wire (128 ps), load
-      outside)                                         enable
+P     CU pin to input register and to the     447 ps   up to 160 um of wire (128 ps), load
+      port's request copies (375 ps outside)           enable, or about 5 gate levels (150 ps)
+                                                       into the request copies
 A     port registers to bank request,         722 ps   weighted round-robin with age override
-      replay and ready registers                       over 8 ports and grant fan-back, about 15
-                                                       gate levels (450 ps), 110 ps of wire from
-                                                       the invalidate hold
+      replay and ready registers                       over 8 ports from registered requests,
+                                                       then the grant select in each port, about
+                                                       12 gate levels (360 ps), 110 ps of wire
+                                                       from the invalidate hold
 T     bank request register to tag macro      667 ps   about 130 um (104 ps), set mux for tag
                                                        clears and slots (60 ps)
 T     bank request register to line compare   722 ps   about 130 um (104 ps), 36-bit compare
@@ -816,7 +821,7 @@ out   output or ready register to CU pin      387 ps   reset AND gate (30 ps), a
       (375 ps outside)                                 to 160 um from the centre (128 ps)
 ===== ======================================= ======== ==========================================
 
-The loop of stage A keeps about 150 ps of slack and that of stage C about 200 ps,
+The loop of stage A keeps about 250 ps of slack and that of stage C about 200 ps,
 and X keeps about 400 ps for the crossbar's detours. The invalidate hold is a
 register at the west end, and its wire to the arbiters is part of stage A.
 

@@ -26,3 +26,4 @@ named by its title in the last column.
    "Tree stage at 648c4f1, muxes swapped by repair", "648c4f1, flow of dc38aaf", "clock tree", "-86.4", "-44,138", "-5.8", "--", "--", "12,725", "Clock tree held through repair"
    "Tree stage at 648c4f1, tree held from setup repair on", "648c4f1, flow of ce97fe8", "clock tree", "-46.2", "-15,828", "-5.8", "--", "--", "12,737", "Clock tree held through repair"
    "Third routed database: same tree, new global route stage, wide rule off at the detailed route", "b154945, flow of dc38aaf", "GDS", "-102.1 (sign-off)", "-10,710 (sign-off)", "-68.2 (sign-off)", "0", "0 router, DRC not run", "not measured", "Clock tree held through repair"
+   "Synthesis with the grant loop from registered requests", "465775e", "synthesis", "--", "--", "--", "--", "--", "--", "Grant loop from registered requests"

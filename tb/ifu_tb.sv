@@ -606,10 +606,10 @@ module ifu_tb;
       fail($sformatf("conflict %s: CU%0d had %0.3f of its bank's grants, expected %0.3f", name, cu, share, expected));
   endfunction
 
-  // Bank 0 pointer on port 5, CU5, CU6, CU7 and CU0 with four hits each at weight 3, CU4 with one hit at weight 0,
+  // Pointer on port 5, CU5, CU6, CU7 and CU0 with four hits each at weight 3, CU4 with one hit at weight 0,
   // and CU1 with two hits from the tenth cycle. CU4 is aged after waiting exactly 16 cycles, when the pointer has
   // just moved on to CU1, and the pointer then moves past CU4 to CU1's first hit.
-  task automatic age_order_case();
+  task automatic age_order_case(int bank);
     int     heavy [4] = '{5, 6, 7, 0};
     int     order [19] = '{5, 5, 5, 5, 6, 6, 6, 6, 7, 7, 7, 7, 0, 0, 0, 0, 4, 1, 1};
     longint first;
@@ -618,17 +618,17 @@ module ifu_tb;
     configure(packet(OPCODE_WEIGHTS, 0, 0, weights_word(3, 0, 0, 0, 0, 3, 3, 3)));
 
     // A lone grant at weight 0 moves the pointer to the next port
-    fetch(4, make_block(WORK_TAG, 15, 0, 0));
+    fetch(4, make_block(WORK_TAG, 15, bank, 0));
     drain("age order set-up");
 
     grant_log.delete();
     log_grants = 1;
     for (int index = 0; index < 4; index++)
       foreach (heavy[place])
-        fetch(heavy[place], make_block(WORK_TAG, 4 * place + index, 0, index % 2));
-    fetch(4, make_block(WORK_TAG, 14, 0, 1));
-    fetch(1, make_block(WORK_TAG, 13, 0, 0), 10);
-    fetch(1, make_block(WORK_TAG, 12, 0, 1), 10);
+        fetch(heavy[place], make_block(WORK_TAG, 4 * place + index, bank, index % 2));
+    fetch(4, make_block(WORK_TAG, 14, bank, 1));
+    fetch(1, make_block(WORK_TAG, 13, bank, 0), 10);
+    fetch(1, make_block(WORK_TAG, 12, bank, 1), 10);
     drain("age order");
     log_grants = 0;
 
@@ -642,7 +642,7 @@ module ifu_tb;
       if (grant_log[index].cu != order[index] || grant_log[index].grant != first + index)
         wrong = 1;
     if (wrong) begin
-      fail("age order: bank 0 granted out of the weighted round-robin and age order");
+      fail($sformatf("age order: bank %0d granted out of the weighted round-robin and age order", bank));
       foreach (grant_log[index])
         $display("  grant %0d: CU%0d at edge +%0d after waiting %0d, expected CU%0d at +%0d", index,
                  grant_log[index].cu, grant_log[index].grant - first, grant_log[index].waited, order[index], index);
@@ -651,7 +651,52 @@ module ifu_tb;
       if (grant_log[index].cu == 4 && grant_log[index].waited != AGE_LIMIT)
         fail($sformatf("age order: CU4 waited %0d cycles, not the %0d of the age limit",
                        grant_log[index].waited, AGE_LIMIT));
-    $display("conflict: age override granted CU4 after %0d cycles behind four runs at weight 3", AGE_LIMIT);
+    $display("conflict: bank %0d age override granted CU4 after %0d cycles behind four runs at weight 3", bank, AGE_LIMIT);
+    configure(packet(OPCODE_WEIGHTS, 0, 0, 0));
+  endtask
+
+  // Follows age_order_case on the same bank, which leaves the aged pointer on port 5. The weighted pointer is
+  // set on port 0, and CU0 to CU3 take four hits each at weight 3 while CU4, CU5 and CU6 each wait for one. All
+  // three are aged in the same cycle and are granted from the aged pointer on: CU5, CU6, then CU4. Each stays
+  // aged until it is granted.
+  task automatic aged_group_case(int bank);
+    int     order [19] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 5, 6, 4};
+    longint first;
+    bit     wrong = 0;
+
+    configure(packet(OPCODE_WEIGHTS, 0, 0, weights_word(3, 3, 3, 3, 0, 0, 0, 0)));
+
+    // A lone grant at weight 0 moves the pointer to the next port
+    fetch(7, make_block(WORK_TAG, 15, bank, 1));
+    drain("aged group set-up");
+
+    grant_log.delete();
+    log_grants = 1;
+    for (int index = 0; index < 4; index++)
+      for (int cu = 0; cu < 4; cu++)
+        fetch(cu, make_block(WORK_TAG, 4 * cu + index, bank, index % 2));
+    fetch(4, make_block(WORK_TAG, 14, bank, 0));
+    fetch(5, make_block(WORK_TAG, 12, bank, 0));
+    fetch(6, make_block(WORK_TAG, 13, bank, 1));
+    drain("aged group");
+    log_grants = 0;
+
+    grant_log.sort(note) with (note.grant);
+    if (grant_log.size() != 19) begin
+      fail($sformatf("aged group: %0d grants logged, expected 19", grant_log.size()));
+      return;
+    end
+    first = grant_log[0].grant;
+    foreach (order[index])
+      if (grant_log[index].cu != order[index] || grant_log[index].grant != first + index)
+        wrong = 1;
+    if (wrong) begin
+      fail($sformatf("aged group: bank %0d did not grant the three aged fetches from its aged pointer", bank));
+      foreach (grant_log[index])
+        $display("  grant %0d: CU%0d at edge +%0d after waiting %0d, expected CU%0d at +%0d", index,
+                 grant_log[index].cu, grant_log[index].grant - first, grant_log[index].waited, order[index], index);
+    end
+    $display("conflict: bank %0d granted three fetches aged in one cycle from its aged pointer", bank);
     configure(packet(OPCODE_WEIGHTS, 0, 0, 0));
   endtask
 
@@ -692,6 +737,30 @@ module ifu_tb;
     for (int cu = 0; cu < CUS; cu++)
       bank_of_cu[cu] = cu % 4 == 0 ? 1 : 2;
     conflict_phase("weights 3 on CU0 to CU3, banks 1 and 2", 400);
+    check_share("weights 3 on CU0 to CU3, banks 1 and 2", 0, 4.0 / 5.0, 0.03);
+    check_share("weights 3 on CU0 to CU3, banks 1 and 2", 4, 1.0 / 5.0, 0.03);
+    for (int cu = 1; cu < 4; cu++)
+      check_share("weights 3 on CU0 to CU3, banks 1 and 2", cu, 4.0 / 15.0, 0.03);
+    for (int cu = 5; cu < CUS; cu++)
+      check_share("weights 3 on CU0 to CU3, banks 1 and 2", cu, 1.0 / 15.0, 0.02);
+
+    // Weight 1 on every port, one round of 16 grants on each bank
+    configure(packet(OPCODE_WEIGHTS, 0, 0, weights_word(1, 1, 1, 1, 1, 1, 1, 1)));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int cu = 0; cu < CUS; cu++)
+        bank_of_cu[cu] = bank;
+      conflict_phase($sformatf("weights all 1 on bank %0d", bank), 320);
+      for (int cu = 0; cu < CUS; cu++)
+        check_share($sformatf("weights all 1 on bank %0d", bank), cu, 0.125, 0.02);
+    end
+
+    // The age override on every other bank, where each bank has its own aged pointer
+    configure(packet(OPCODE_WEIGHTS, 0, 0, weights_word(3, 3, 3, 3, 3, 3, 3, 3)));
+    for (int bank = 1; bank < BANKS; bank++) begin
+      for (int cu = 0; cu < CUS; cu++)
+        bank_of_cu[cu] = bank;
+      conflict_phase($sformatf("weights all 3 on bank %0d", bank), 400);
+    end
 
     configure(packet(OPCODE_WEIGHTS, 0, 0, 0));
     for (int cu = 0; cu < CUS; cu++)
@@ -700,7 +769,10 @@ module ifu_tb;
     for (int cu = 0; cu < CUS; cu++)
       check_share("all CUs on bank 3, weights cleared", cu, 0.125, 0.03);
 
-    age_order_case();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      age_order_case(bank);
+      aged_group_case(bank);
+    end
 
     wait_check = 0;
     if (l2_requests != requests_before)
