@@ -716,3 +716,89 @@ plan alone. Twelve cases were worked and three faults found, all minor.
        flop of its phase.
      - None
      - Holds. Shift hold at FF in sign-off and ``make check-skew``.
+
+Grant loop review
+-----------------
+
+The registered requests of the grant loop (plan sections Pipeline and Timing budget,
+rows P and A, and the interface specification's Arbitration and weights) were
+reviewed the same way, from the requirements, the plan and the interface
+specification alone. Eleven cases were worked and four faults found, all minor and
+all in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Case
+     - Description
+     - Severity
+     - Disposition and covering run
+   * - R-G1
+     - A fetch enters an empty port. Its copy must load from the pins on the same
+       edge, or the hit takes eight cycles.
+     - None
+     - Holds. ``+test=workload`` on 929751c gives a hit latency of 7.
+   * - R-G2
+     - A port with two fetches takes a third as its oldest is granted or loses. Both
+       candidates come from registers and the pins, and the grant selects last.
+     - None
+     - Holds. ``+test=conflict`` passes on 929751c; the port was proved equal to
+       the port of bb433d0 by k-induction (Grant loop from registered requests).
+   * - R-G3
+     - A credit returned on the edge of a grant, or to a port at zero credits. The
+       plan's row P named only the request inputs, so a copy without the credit
+       pin would present one cycle late, and no case would see it at 4.0 hits per
+       cycle.
+     - Minor
+     - Fixed in the plan (Pipeline): ``rsp_credit`` enters both candidates, as it
+       does in the RTL and in the proof. No bench case returns credits on the edge
+       after sampling with one CU per bank. Open for that case.
+   * - R-G4
+     - The new input path from ``req_valid`` into the copies against the 375 ps
+       budget, with the input register's enable ending at a clock gate clocked
+       about 90 ps early.
+     - Minor
+     - Fixed in the plan (row P): about 100 ps left. Sign-off's port timing on a
+       routed database of 929751c: not yet run.
+   * - R-G5
+     - The loop of stage A recomputed with the clock gate endpoint, the wire there
+       and back, the sub-tree penalty and the hold wire beside the arbitration:
+       about 100 ps of slack, not 250.
+     - Minor
+     - Fixed in the plan (row A and the text after the table). Sign-off setup on a
+       routed database of 929751c: not yet run.
+   * - R-G6
+     - Pointer, count and aged pointer in a cycle without a grant, and the pointer
+       when a slot withholds the port at it. Neither document said.
+     - Minor
+     - Fixed in the plan (Pipeline) and the interface specification (Arbitration
+       and weights): they stay without a grant, and a withheld port counts as
+       presenting nothing. The arbiter of banks 0, 1 and 3 was proved equal to that
+       of bb433d0.
+   * - R-G7
+     - A port aged on several banks. It presents its oldest fetch only, so one copy
+       at most requests, and the aged bit follows the age counter's next state.
+     - None
+     - Holds. ``+test=conflict`` (three fetches aged in one cycle, on every bank)
+       passes on 929751c.
+   * - R-G8
+     - A hold, a bank disable or a slot while a copy requests.
+     - None
+     - Holds. ``+test=config`` and ``+test=fills`` pass on 929751c.
+   * - R-G9
+     - ``rst_n`` in mid-traffic and the first cycle after it, with the grant unknown
+       before the first edge in reset. Reset enters both candidates.
+     - None
+     - Holds. ``+test=reset`` passes on 929751c; ``make reset-x`` on a netlist of
+       929751c: not yet run.
+   * - R-G10
+     - Scan and clock of the 40 new flops: control registers on the port's own
+       sub-tree, loaded every cycle, about 1.3 flops a chain.
+     - None
+     - Holds. Chain balance on a placement of 929751c: the floorplan check in CI.
+   * - R-G11
+     - The copies in shift and capture. Captured copies can disagree with the
+       port state and make two arbiters grant one port, in test only.
+     - None
+     - Holds. The interface asks for ``rst_n`` before functional traffic.

@@ -236,8 +236,9 @@ Each bank arbiter keeps a pointer to one port. Among the ports that present a fe
 for the bank, hold a credit and are not withheld by a slot, it grants the first at
 or after the pointer. The pointer stays on the granted port until that port has had
 weight + 1 grants from the bank in a row, and then moves to the next port. It also
-moves on when the port at the pointer presents nothing for the bank and another port
-is granted. A fetch that has waited 16 cycles is aged. Aged fetches go first. The
+moves on when the port at the pointer presents nothing for the bank, or is withheld
+by a slot, and another port is granted. In a cycle without a grant both pointers and
+the count stay as they are. A fetch that has waited 16 cycles is aged. Aged fetches go first. The
 arbiter keeps a second pointer for them: the first aged fetch at or after it is
 granted, weights aside, and that pointer moves past it, while the weighted pointer
 and its count of grants in a row stay as they were.

@@ -110,7 +110,12 @@ There is no spare stage, and two loops must close within one cycle.
   this reason. Each port also keeps its request to each bank and its aged bit in
   registers, loaded from its own next state, so that the arbiters start from flops.
   The port works out every next state for both values of its grant, and the grant
-  is the last select before each register and clock gate enable.
+  is the last select before each register and clock gate enable. The CU's
+  ``req_valid``, bank bits and ``rsp_credit`` enter both candidates, so a fetch or a
+  returned credit is presented in the next cycle, and the synchronized reset clears
+  both. Each arbiter's pointer, run count and aged pointer take the update of the
+  port that it grants and keep their value in a cycle without a grant, and a port
+  that a slot withholds is passed over as if it presented nothing.
 - The tag read in C sets the way bit of the data RAM row. The data RAMs are read on
   every lookup and only that bit waits for the compare. The tag macro stands next to
   the data macros' address pins to keep the path within about 30 um.
@@ -785,13 +790,16 @@ macro-to-flop path 40 ps.
 Stage Path                                    Budget   Work planned in it
 ===== ======================================= ======== ==========================================
 P     CU pin to input register and to the     447 ps   up to 160 um of wire (128 ps), load
-      port's request copies (375 ps outside)           enable, or about 5 gate levels (150 ps)
-                                                       into the request copies
+      port's request copies (375 ps outside)           enable at a clock gate about 90 ps early,
+                                                       or about 5 gate levels (150 ps) into the
+                                                       request copies, about 100 ps left
 A     port registers to bank request,         722 ps   weighted round-robin with age override
-      replay and ready registers                       over 8 ports from registered requests,
-                                                       then the grant select in each port, about
-                                                       12 gate levels (360 ps), 110 ps of wire
-                                                       from the invalidate hold
+      replay and ready registers and the               over 8 ports from registered requests,
+      replay queue gate enables                        then the grant select in each port, about
+                                                       12 gate levels (360 ps), 60 ps of wire
+                                                       there and back in the central channel,
+                                                       90 ps of clock gate lead, 35 ps between
+                                                       sub-trees
 T     bank request register to tag macro      667 ps   about 130 um (104 ps), set mux for tag
                                                        clears and slots (60 ps)
 T     bank request register to line compare   722 ps   about 130 um (104 ps), 36-bit compare
@@ -821,9 +829,11 @@ out   output or ready register to CU pin      387 ps   reset AND gate (30 ps), a
       (375 ps outside)                                 to 160 um from the centre (128 ps)
 ===== ======================================= ======== ==========================================
 
-The loop of stage A keeps about 250 ps of slack and that of stage C about 200 ps,
+The loop of stage A keeps about 100 ps of slack at the replay queue gates and that
+of stage C about 200 ps,
 and X keeps about 400 ps for the crossbar's detours. The invalidate hold is a
-register at the west end, and its wire to the arbiters is part of stage A.
+register at the west end, and its 110 ps of wire to the arbiters runs beside the
+arbitration, not after it.
 
 For hold, a macro input needs 50 ps (estimate) plus 8 ps of uncertainty. A flop's
 clock-to-Q at the fast corner is about 40 ps, and a short flop-to-macro path would
