@@ -796,7 +796,8 @@ all in the documents.
      - Scan and clock of the 40 new flops: control registers on the port's own
        sub-tree, loaded every cycle, about 1.3 flops a chain.
      - None
-     - Holds. Chain balance on a placement of 929751c: the floorplan check in CI.
+     - Holds. Chain lengths on a placement of 929751c (``make check-chains``): not
+       yet run.
    * - R-G11
      - The copies in shift and capture. Captured copies can disagree with the
        port state and make two arbiters grant one port, in test only.
