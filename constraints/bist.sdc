@@ -11,9 +11,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable low: scan flops take functional data and clock gates their enables.
 set_case_analysis 0 [get_ports scan_en]
 
-# The BIST select register stays set through the march, so the RAM inputs take the BIST operation only.
-# The kit's flops have an inverted output alone, so the register's QN is held low.
-set_case_analysis 0 [get_pins {u_mbist.select*/QN}]
+# The BIST select stays set through the march, so the RAM inputs take the BIST operation only.
+# Each bank has its own copy of the controller's select register, and synthesis
+# merges one copy into the controller's register under either name, so both
+# names are held. The kit's flops have an inverted output alone, so QN is held low.
+set_case_analysis 0 [get_pins -quiet {u_mbist.select*/QN g_bank*.u_bank.bist_select*/QN}]
 
 # The muxes pass clk here. The timer's clock search ignores the constant on their selects,
 # so the tclk arc is cut as well, to keep the phase gates' clock off the register trees.
