@@ -562,14 +562,15 @@ Setup is met in func, capture and bist, and hold in every mode, shift included.
 Size and area
 =============
 
-At ``MISS_ENTRIES`` = 2 the full RTL of bb433d0 synthesizes to 54,360 logic cells
-and 14,894 flops in 8,720 um² of cells with the project's ORFS settings (the
-synthesis of the fifth routed database's run, run record "Fill and BIST selects
-registered"). That is 9% over the specification's estimate of about 50,000 cells.
-Logic cells leave out buffers and tie cells. The registered fill select took 1,467
-cells out of the fill multiplexers and added 19 flops, against 55,827 cells and
-14,875 flops at dc38aaf (run record "Cell count by unit"), where the table below
-was made.
+At ``MISS_ENTRIES`` = 2 the full RTL of 929751c synthesizes to 55,525 logic cells
+and 14,934 flops in 8,856 um² of cells with the project's ORFS settings (CI's
+synthesis of dc8a17c, run record "Grant loop from registered requests"). That is
+11% over the specification's estimate of about 50,000 cells. Logic cells leave out
+buffers and tie cells. The registered fill select of bb433d0 took 1,467 cells out
+of the fill multiplexers and added 19 flops (54,360 cells and 14,894 flops, the
+fourth routed database), and the registered grant loop added 1,165 cells and 40
+flops, against 55,827 cells and 14,875 flops at dc38aaf (run record "Cell count by
+unit"), where the table below was made.
 
 We had estimated about 14,300 flops and 43,000 cells at two entries. The flops are
 within 4% of that, so the excess is logic. The table counts each unit in a
@@ -713,12 +714,12 @@ Sizes and margins
 Cell area and core outline
 --------------------------
 
-- Synthesized cells: 54,360 logic cells and 14,894 flops take 8,720 um² at
-  ``MISS_ENTRIES`` = 2 (ORFS synthesis of bb433d0, before scan flops and repair).
+- Synthesized cells: 55,525 logic cells and 14,934 flops take 8,856 um² at
+  ``MISS_ENTRIES`` = 2 (ORFS synthesis of 929751c, before scan flops and repair).
 - Scan flops: all flops but the six of the two synchronizers and the phase counter
   become ``SDFHx1`` (0.3645 um²) in place of ``DFFHQNx1`` (0.2916 um²), which adds
-  14,888 x 0.0729 = about 1,085 um².
-- Cells before clock tree and repair: about 9,805 um².
+  14,928 x 0.0729 = about 1,088 um².
+- Cells before clock tree and repair: about 9,944 um².
 - Macros: 8 x 1,404.5 + 4 x 234.1 = 12,172 um².
 - Core at 48%: the freeze netlist's cells took about 9,850 um², and (9,850 + 12,172) / 0.48 = about 45,900 um², which at 1.6:1 is about
   271 x 169 um. At RTL freeze (b154945) the floorplan script computed the outline
