@@ -51,7 +51,7 @@ Results
 -------
 
 Worst path at synthesis, slow corner, ideal clocks (OpenSTA on the synthesized
-netlist, func constraints). Before is the netlist of 21f2243. Cells count every
+netlist, func constraints). Before is the netlist of bb433d0 (the fourth routed database's synthesis). Cells count every
 cell after the launching flop, and the figure in parentheses leaves out buffers
 and inverters. After the change the loop starts at the new registers, and the
 queue count reaches these endpoints in at most 10 cells.
@@ -75,10 +75,10 @@ of slack at synthesis) against 572 ps before for the worst input path. The plan'
 stage P budget counts it.
 
 The function checks and the models ran on the new RTL, and synthesis on both. The
-figures before are those of bb433d0, whose RTL and bench 21f2243 keeps:
+figures before are those of bb433d0:
 
 ================================== ================ ====================
-Check                              21f2243          this change
+Check                              bb433d0          929751c
 ================================== ================ ====================
 bench (10 runs)                    14 of 14         14 of 14
 hits per cycle, hit latency        4.0, 7           4.0, 7

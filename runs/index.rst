@@ -26,4 +26,7 @@ named by its title in the last column.
    "Tree stage at 648c4f1, muxes swapped by repair", "648c4f1, flow of dc38aaf", "clock tree", "-86.4", "-44,138", "-5.8", "--", "--", "12,725", "Clock tree held through repair"
    "Tree stage at 648c4f1, tree held from setup repair on", "648c4f1, flow of ce97fe8", "clock tree", "-46.2", "-15,828", "-5.8", "--", "--", "12,737", "Clock tree held through repair"
    "Third routed database: same tree, new global route stage, wide rule off at the detailed route", "b154945, flow of dc38aaf", "GDS", "-102.1 (sign-off)", "-10,710 (sign-off)", "-68.2 (sign-off)", "0", "0 router, DRC not run", "not measured", "Clock tree held through repair"
-   "Synthesis with the grant loop from registered requests", "465775e", "synthesis", "--", "--", "--", "--", "--", "--", "Grant loop from registered requests"
+   "Synthesis with registered fill and BIST selects", "bb433d0", "synthesis", "--", "--", "--", "--", "--", "--", "Fill and BIST selects registered"
+   "Fourth database, tree stage", "bb433d0, flow of 21f2243", "clock tree", "-45.0", "-12,301", "+7.1", "--", "--", "12,546", "Fourth routed database"
+   "Fourth database, global route (two attempts stopped at EST-0104)", "bb433d0, flow of 0b2b1e0", "global route", "-62.0", "-26,641", "-12.6", "0", "--", "--", "Fourth routed database"
+   "Synthesis with the grant loop from registered requests", "929751c", "synthesis", "--", "--", "--", "--", "--", "--", "Grant loop from registered requests"
