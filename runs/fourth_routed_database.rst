@@ -85,3 +85,55 @@ T (-40.3 ps).
 
 The picture is the global route stage's congestion map of this database
 (``reports/grt_congestion.png``), with no overflow on any layer.
+
+Detailed route
+--------------
+
+The detailed route kept the trunks' wide rule (twice the width and spacing on M4 to
+M7) on the 149 nets that carry it, so that the routed trunks match the global
+routes on which the tree was balanced. It had not ended when this record was
+written, and the session's stop ends it, so this database has no GDS and no
+sign-off run. The markers after each pass, on ten threads:
+
+========= ========== ========= ======================================
+Pass      Markers    Time      Rect Only on M4 and M5
+========= ========== ========= ======================================
+first     55,320     41 min    3,962
+1         12,274     45 min    2,520
+2         10,423     36 min    2,384
+3         2,449      22 min    1,686
+4         1,656      10 min    1,396
+5         1,305      8 min     1,203
+========= ========== ========= ======================================
+
+The third database, routed with the rule taken off, ended clean in six passes
+(32,467, 6,060, 4,831, 201, 5, 0). Here everything but one kind falls as fast.
+Of the 1,305 markers in the report after pass 5 (``route_drc.rpt-5.rpt``), 1,212
+are Rect Only on clock nets on M4, M5 and M6, on 113 nets, all of them tree nets
+that carry the rule::
+
+    violation type: Rect Only   on Layer M5   (657 on clock nets)
+    violation type: Rect Only   on Layer M4   (546 on clock nets)
+
+The kit's layers from M2 to M7 allow only the widths of their width tables
+(``LEF58_WIDTHTABLE``): 0.024, 0.12 and 0.216 um and up on M4 and M5, 0.032, 0.16
+and up on M6 and M7, and they take rectangles only (``LEF58_RECTONLY``). The rule's
+0.048 um on M4 and M5 and 0.064 um on M6 and M7 are not in the tables, and where a
+wide wire meets a via or a normal-width wire the shape is not a rectangle. We did
+not check which of the two the router counts under Rect Only. Either way the rule
+cannot route clean on these layers, which explains the 48,894 markers of the first
+attempt on the third database as well.
+
+The next route gives the trunks a rule that the kit allows: the default width with
+twice the spacing, which keeps the neighbours off the trunks, or a width from the
+tables (0.12 um on M5, 0.16 um on M6 and M7) with the trunks kept off M4. A second
+copy of this route with the rule taken off (as on the third database) was started
+beside it on five threads and stopped in its first pass, to leave the cores to this
+one.
+
+What was not run
+----------------
+
+No sign-off group, own check, hand-off view or ECO stage has run on this database,
+since it was never written. The groups and checks were scripted to start on its
+final database.
