@@ -103,14 +103,14 @@ first     55,320     41 min    3,962
 2         10,423     36 min    2,384
 3         2,449      22 min    1,686
 4         1,656      10 min    1,396
-5         1,305      8 min     1,203
+5         1,305      8 min     1,230
 ========= ========== ========= ======================================
 
 The third database, routed with the rule taken off, ended clean in six passes
 (32,467, 6,060, 4,831, 201, 5, 0). Here everything but one kind falls as fast.
 Of the 1,305 markers in the report after pass 5 (``route_drc.rpt-5.rpt``), 1,212
 are Rect Only on clock nets on M4, M5 and M6, on 113 nets, all of them tree nets
-that carry the rule::
+that carry the rule (27 more are on signal nets beside them)::
 
     violation type: Rect Only   on Layer M5   (657 on clock nets)
     violation type: Rect Only   on Layer M4   (546 on clock nets)
