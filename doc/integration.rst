@@ -382,9 +382,12 @@ Known limits
 The block is not signed off. Sign-off's slack and electrical checks last ran on
 the third routed database, its grid, power and ir checks on the second, and DRC,
 LVS and the other checks on the first (First sign-off run; Bundled grid and the ECO
-stage; Clock tree held through repair). The ECO
-stage stands beside the flow, so the final database does not contain its edits.
-Every open item of the sign-off stands below with its figure.
+stage; Clock tree held through repair). A fourth database, on the RTL of bb433d0,
+reached a detailed route that had not ended clean when this round stopped, so it
+has no sign-off figures (Fourth routed database). The RTL of 929751c, which starts
+the stage A loop from registers, has not been placed. The ECO stage stands beside
+the flow, so the final database does not contain its edits. Every open item of the
+sign-off stands below with its figure.
 
 ======================== ===========================================================================
 Open item                Figure
@@ -402,7 +405,9 @@ clocks                   ``tclk`` drives its four registers with no tree between
 ir                       workload drop 4.47% on VDD at a tag macro and 3.53% on VSS at a clock
                          buffer, against 2.4% (Bundled grid and the ECO stage)
 clock_skew               101.4 ps within ``clk`` and 93.4 ps within shift phase 0 (the others 52.0
-                         to 74.8 ps), target under 80 ps (Clock tree held through repair)
+                         to 74.8 ps), target under 80 ps (Clock tree held through repair); the
+                         trunks' wide rule, kept through detailed routing on the fourth database,
+                         uses widths that the kit does not allow (Fourth routed database)
 eco_route                the ECO stage's detailed route held at 732 markers after 85 minutes, so
                          the stage writes no database (Bundled grid and the ECO stage)
 ======================== ===========================================================================

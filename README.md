@@ -8,29 +8,31 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The full design has been routed to GDS three times. The first routed database had a whole `signoff run` in all four modes at the slow, typical and fast corners with extracted parasitics (First sign-off run): 22 checks pass, and it misses setup, hold, slew, clock tree and IR targets. The second was rebuilt with a new power grid (Bundled grid and the ECO stage). The third keeps the second's placement and tree and has the new global route stage, which holds the clock tree still through repair and balances it again on the global routes (Clock tree held through repair); sign-off's slack and electrical checks ran on it. All three come from the RTL of b154945. The RTL has since registered the miss tables' scheduler view (648c4f1), and the power grid has been rebuilt again in the flow (2a9c3d6); neither has been routed yet. Each figure names its run record in `runs/`.
+The design is **not signed off**. The full design has been routed to GDS three times. The first routed database had a whole `signoff run` in all four modes at the slow, typical and fast corners with extracted parasitics (First sign-off run): 22 checks pass, and it misses setup, hold, slew, clock tree and IR targets; `runs/signoff.csv` holds that run's figures, and no whole run has been made since. The second was rebuilt with a new power grid (Bundled grid and the ECO stage). The third keeps the second's placement and tree and has the global route stage that holds the clock tree through repair and balances it again on the global routes (Clock tree held through repair); sign-off's slack and electrical checks ran on it. All three come from the RTL of b154945.
+
+A fourth database was built whole from the RTL of bb433d0 (registered scheduler view, fill select and BIST select copies) with the grid of 2a9c3d6 and the flow of 0b2b1e0 (Fourth routed database). Its global route ends at -62.0 ps of setup with no overflow, led by the stage A grant loop, and its detailed route, which kept the clock trunks' wide rule, stood at 1,305 markers after five passes when this round ended: the rule's widths are not legal widths of the kit's routing layers. It has no sign-off figures. The RTL has since started the stage A loop from registers (929751c), which has not been placed. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -102.1 ps (671 endpoints), bist -61.3 ps, capture met, on the third routed database; -156.6 ps on the second | Clock tree held through repair; Bundled grid and the ECO stage |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -102.1 ps (671 endpoints), bist -61.3 ps, capture met, on the third routed database; -156.6 ps on the second. The fourth database reads -62.0 ps at its global route (not sign-off) | Clock tree held through repair; Bundled grid and the ECO stage; Fourth routed database |
 | Hold in every mode at SS and FF | -68.2 ps at SS and -56.3 ps at FF in every mode, all on scan-input chain heads, whose arcs the flow took out (fixed in 7845559, not yet run) | Clock tree held through repair |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 20 of 20 | First sign-off run |
-| Coverage: 90% of lines and branches | 100% and 100%, two exclusions with reasons | First sign-off run |
-| About 50,000 cells | 55,827 logic cells and 14,875 flops at synthesis of 648c4f1, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Cell count by unit |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 929751c; of the four survivors, two are those of Bench and mutants and two are new (one equivalent, one unreached), all listed in their records | Grant loop from registered requests |
+| Coverage: 90% of lines and branches | 100% and 100% (763 lines, 296 branches on 929751c), two exclusions with reasons | Grant loop from registered requests |
+| About 50,000 cells | 55,525 logic cells and 14,934 flops at synthesis of 929751c (54,360 at bb433d0), `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Grant loop from registered requests; Cell count by unit |
 | Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 47.7% at the floorplan with the 648c4f1 netlist, 53.8% routed | `make check-shares` on the second database; Clock tree held through repair |
 | Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run |
 | SLVT at most 35% of cells | 8.5% | `make check-shares`, Bundled grid and the ECO stage |
-| Skew under 80 ps within clk and each phase | 101.4 ps within clk; 52.0 to 74.8 ps within phases 1 to 3 and 93.4 ps in phase 0, with sign-off's SS parasitics on the third routed database (177.5 ps and 110.5 to 155.9 ps on the second); 61.7 ps on its global routes | `make check-skew`, Clock tree held through repair |
+| Skew under 80 ps within clk and each phase | 101.4 ps within clk; 52.0 to 74.8 ps within phases 1 to 3 and 93.4 ps in phase 0, with sign-off's SS parasitics on the third routed database (177.5 ps and 110.5 to 155.9 ps on the second); 61.7 ps on its global routes, 94.8 ps on the fourth's | `make check-skew`, Clock tree held through repair; Fourth routed database |
 | Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,406.0 to 2,544.3 ps | `make check-skew`, Clock tree held through repair |
 | Hold buffers under 8% of cell area | 6.19% (7,580 buffers) | `make check-shares`, Bundled grid and the ECO stage |
 | Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | sign-off on the second database: workload 4.47% on VDD and 3.53% on VSS (fails); shift 0.86% and 1.03% at 1.25 times. The rebuilt grid of 2a9c3d6 reads 1.71% and 1.63% at the workload and 0.62% and 0.53% in shift in a study on that placement, not yet in sign-off | Bundled grid and the ECO stage; Drop split and the rebuilt grid |
 | Signals on M1 to M7 | routed on M2 to M7, no DRC marker from the router, grid on M8 and M9 | First routed database |
-| DRC and LVS | pass on the first routed database (DRC on 101 of 504 windows, black-box SRAMs); not run on the rebuilt one | First sign-off run |
+| DRC and LVS | pass on the first routed database (DRC on 101 of 504 windows, black-box SRAMs); not run on the later ones. The fourth's detailed route did not end clean | First sign-off run; Fourth routed database |
 | 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 459 to 460 flops; shift, capture and unload pass on all 32; MBIST passes on all 12 macros; no control output unknown after reset | `make scan-shift`, `make mbist-netlist`, `make reset-x`, on both routed databases |
 
-Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed once since, at 648c4f1, for the worst setup path, with the model, bench, mutants and coverage run again on it.
+Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
 
 ## Layout of the repository
 
