@@ -363,7 +363,8 @@ open.
        waiter flags and the slot registers.
      - ``+test=reset`` (``rst_n`` with fills under way, an access in the first cycle
        after it) passes on 648c4f1, but does not check that leftovers were pending.
-       ``make reset-x`` has not run on a netlist of 648c4f1. Open for those.
+       ``make reset-x`` passes on the stitched netlist of bb433d0, which holds the
+       view (Fourth routed database). Open for the pending leftovers.
    * - C10
      - The plan did not say whether the model table and mutants come from the model
        with the registered view, or that the leftover-ready flags are one edge old
@@ -518,9 +519,10 @@ open.
      - Plan text fixed for the measurement (Clock tree), open for the checks.
        ``make check-skew`` in shift mode measures the offsets and the skew within
        each phase on the sub-trees with their delay buffers.
-     - Shift-mode STA at SS and FF with the gating checks and the minimum pulse
-       width, offsets and per-phase skew on extraction, and ``make scan-shift`` on
-       a netlist of 648c4f1: not yet run.
+     - ``make scan-shift`` passes on the stitched netlist of bb433d0, before the
+       tree (Fourth routed database). Shift-mode STA at SS and FF with the gating
+       checks and the minimum pulse width, and the offsets and per-phase skew on
+       extraction: not yet run on a netlist after 648c4f1.
    * - C23
      - The plan did not say whether the 80 ps skew leaves out the macros' lead, at
        which corner skew is measured, or whether clock delay cells count towards
@@ -666,8 +668,8 @@ plan alone. Twelve cases were worked and three faults found, all minor.
      - ``rst_n`` with slots in T and A, and the first cycle after release. The
        stale select drives no write until a slot reloads it.
      - None
-     - Holds. ``+test=reset`` passes on bb433d0; ``make reset-x`` is part of the
-       whole sign-off run.
+     - Holds. ``+test=reset`` passes on bb433d0, and ``make reset-x`` on the
+       stitched netlist of bb433d0 (Fourth routed database).
    * - R-S4
      - The fill select row left out the wrapper's BIST mux, the wire across the
        band and back (170 to 200 um) and the 35 ps between sub-trees, about 80 ps
@@ -689,7 +691,8 @@ plan alone. Twelve cases were worked and three faults found, all minor.
    * - R-S7
      - Scan shift and capture. Each copy shares its phase with its bank's macros.
      - None
-     - Holds. ``make scan-shift`` is part of the whole sign-off run.
+     - Holds. ``make scan-shift`` passes on all 32 chains of the stitched netlist
+       of bb433d0 (Fourth routed database).
    * - R-S8
      - Bank 1's copy has the controller's clock net and next-state net, and
        Yosys merged such a copy in a small model.

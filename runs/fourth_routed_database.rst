@@ -131,9 +131,22 @@ copy of this route with the rule taken off (as on the third database) was starte
 beside it on five threads and stopped in its first pass, to leave the cores to this
 one.
 
+Netlist checks before the tree
+------------------------------
+
+The netlist simulations ran on the stitched netlist of the chain stage
+(``3_2_chains.v``), with the six lockup nets renamed apart from their latches as
+the finish stage renames them (Icarus rejects the clash otherwise), and the chain
+check on the chain stage's database::
+
+    SCAN PASS: 32 of 32 chains                      (4,116 tclk cycles)
+    MBIST PASS: bist_done after 2567 cycles, bist_fail all zero on 12 macros
+    RESET PASS: no control output unknown after either reset
+    PASS chains: 32 chains of 465 to 466 flops, 14888 of 14888 flops
+
 What was not run
 ----------------
 
-No sign-off group, own check, hand-off view or ECO stage has run on this database,
-since it was never written. The groups and checks were scripted to start on its
-final database.
+No sign-off group, own check on the final database, hand-off view or ECO stage
+has run on this database, since it was never written. The groups and checks were
+scripted to start on its final database.

@@ -30,7 +30,7 @@ A fourth database was built whole from the RTL of bb433d0 (registered scheduler 
 | Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | sign-off on the second database: workload 4.47% on VDD and 3.53% on VSS (fails); shift 0.86% and 1.03% at 1.25 times. The rebuilt grid of 2a9c3d6 reads 1.71% and 1.63% at the workload and 0.62% and 0.53% in shift in a study on that placement, not yet in sign-off | Bundled grid and the ECO stage; Drop split and the rebuilt grid |
 | Signals on M1 to M7 | routed on M2 to M7, no DRC marker from the router, grid on M8 and M9 | First routed database |
 | DRC and LVS | pass on the first routed database (DRC on 101 of 504 windows, black-box SRAMs); not run on the later ones. The fourth's detailed route did not end clean | First sign-off run; Fourth routed database |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 459 to 460 flops; shift, capture and unload pass on all 32; MBIST passes on all 12 macros; no control output unknown after reset | `make scan-shift`, `make mbist-netlist`, `make reset-x`, on both routed databases |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 459 to 460 flops; shift, capture and unload pass on all 32; MBIST passes on all 12 macros; no control output unknown after reset. The same pass on the stitched netlist of bb433d0 (32 chains of 465 to 466 flops), not yet on a final netlist of it | `make scan-shift`, `make mbist-netlist`, `make reset-x`, on the first two routed databases; Fourth routed database |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
 
