@@ -383,8 +383,8 @@ The block is not signed off. Sign-off's slack and electrical checks last ran on
 the third routed database, its grid, power and ir checks on the second, and DRC,
 LVS and the other checks on the first (First sign-off run; Bundled grid and the ECO
 stage; Clock tree held through repair). A fourth database, on the RTL of bb433d0,
-reached a detailed route that had not ended clean when this round stopped, so it
-has no sign-off figures (Fourth routed database). The RTL of 929751c, which starts
+reached a detailed route that was stopped before it ended clean, so it has no
+sign-off figures (Fourth routed database). The RTL of 929751c, which starts
 the stage A loop from registers, has not been placed. The ECO stage stands beside
 the flow, so the final database does not contain its edits. Every open item of the
 sign-off stands below with its figure.

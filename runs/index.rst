@@ -29,5 +29,5 @@ named by its title in the last column.
    "Synthesis with registered fill and BIST selects", "bb433d0", "synthesis", "--", "--", "--", "--", "--", "--", "Fill and BIST selects registered"
    "Fourth database, tree stage", "bb433d0, flow of 21f2243", "clock tree", "-45.0", "-12,301", "+7.1", "--", "--", "12,546", "Fourth routed database"
    "Fourth database, global route (two attempts stopped at EST-0104)", "bb433d0, flow of 0b2b1e0", "global route", "-62.0", "-26,641", "-12.6", "0", "--", "--", "Fourth routed database"
-   "Fourth database, detailed route with the trunks' wide rule", "bb433d0, flow of 0b2b1e0", "detailed route (not ended, stopped with the session)", "--", "--", "--", "0", "1,305 after pass 5, 1,239 of them Rect Only", "--", "Fourth routed database"
+   "Fourth database, detailed route with the trunks' wide rule", "bb433d0, flow of 0b2b1e0", "detailed route (stopped after pass 6)", "--", "--", "--", "0", "1,182 after pass 6, 1,161 of them Rect Only", "--", "Fourth routed database"
    "Synthesis with the grant loop from registered requests", "929751c", "synthesis", "--", "--", "--", "--", "--", "--", "Grant loop from registered requests"

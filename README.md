@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 The design is **not signed off**. The full design has been routed to GDS three times. The first routed database had a whole `signoff run` in all four modes at the slow, typical and fast corners with extracted parasitics (First sign-off run): 22 checks pass, and it misses setup, hold, slew, clock tree and IR targets; `runs/signoff.csv` holds that run's figures, and no whole run has been made since. The second was rebuilt with a new power grid (Bundled grid and the ECO stage). The third keeps the second's placement and tree and has the global route stage that holds the clock tree through repair and balances it again on the global routes (Clock tree held through repair); sign-off's slack and electrical checks ran on it. All three come from the RTL of b154945.
 
-A fourth database was built whole from the RTL of bb433d0 (registered scheduler view, fill select and BIST select copies) with the grid of 2a9c3d6 and the flow of 0b2b1e0 (Fourth routed database). Its global route ends at -62.0 ps of setup with no overflow, led by the stage A grant loop, and its detailed route, which kept the clock trunks' wide rule, stood at 1,305 markers after five passes when this round ended: the rule's widths are not legal widths of the kit's routing layers. It has no sign-off figures. The RTL has since started the stage A loop from registers (929751c), which has not been placed. Each figure names its run record in `runs/`.
+A fourth database was built whole from the RTL of bb433d0 (registered scheduler view, fill select and BIST select copies) with the grid of 2a9c3d6 and the flow of 0b2b1e0 (Fourth routed database). Its global route ends at -62.0 ps of setup with no overflow, led by the stage A grant loop, and its detailed route, which kept the clock trunks' wide rule, was stopped at 1,182 markers after six passes, 1,161 of them Rect Only on the wide-rule nets, whose widths are not legal widths of the kit's routing layers. It has no sign-off figures. The RTL has since started the stage A loop from registers (929751c), which has not been placed. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
