@@ -46,6 +46,13 @@ module ifu_cu_model #(
   longint  responses = 0;
   longint  credits_returned = 0;
   longint  last_grant = 0;
+  int      kept = 0;
+
+  // CREDIT TIMING WATCH
+  bit      watching = 0;
+  int      credits_at_start = 0;
+  longint  watched_credits [$];
+  longint  last_response = 0;
 
   assign req_valid = valid_q & rst_n;
   assign req_wave = wave_q;
@@ -65,6 +72,9 @@ module ifu_cu_model #(
     responses = 0;
     credits_returned = 0;
     last_grant = 0;
+    kept = 0;
+    watching = 0;
+    watched_credits.delete();
     ready_seen = 0;
   endfunction
 
@@ -94,6 +104,66 @@ module ifu_cu_model #(
     total_accepted++;
   endfunction
 
+  // CREDIT TIMING
+  // Every fetch hits in a bank of its own and the port always holds one, so the port can hold at most one credit
+  // once those it had at the start are spent. Each credit sampled at edge e is then taken by the grant at e + 1,
+  // whose response is sampled HIT_LATENCY - 1 edges later.
+  function automatic void start_watch();
+    watching = 1;
+    watched_credits.delete();
+    credits_at_start = RSP_CREDITS - int'(responses - credits_returned);
+    if (busy_count() != 0 || pending || credit_due.size() != 0 || kept != 0)
+      fail($sformatf("CU%0d credit timing started with %0d fetches in flight and %0d credits not returned",
+                     CU, busy_count(), responses - credits_returned));
+  endfunction
+
+  function automatic void follow_credit();
+    longint credit;
+    longint grant;
+    longint expected;
+    string  kind;
+
+    if (credits_at_start > 0) begin
+      credits_at_start--;
+      return;
+    end
+    if (watched_credits.size() == 0) begin
+      cu_credits_late[CU]++;
+      fail($sformatf("CU%0d credit timing: response at edge %0d with none of its credits left at the IFU",
+                     CU, edge_count));
+      return;
+    end
+
+    credit = watched_credits.pop_front();
+    grant = credit + 1;
+    expected = grant + HIT_LATENCY - 1;
+    if (last_response == credit + HIT_LATENCY - 1) begin
+      cu_credits_at_grant[CU]++;
+      kind = "on the edge of a grant";
+    end else begin
+      cu_credits_at_zero[CU]++;
+      kind = "at zero credits";
+    end
+    if (edge_count != expected) begin
+      cu_credits_late[CU]++;
+      if (cu_credits_late[CU] == 1)
+        fail($sformatf("CU%0d credit sampled at edge %0d %s: expected the grant at edge %0d and its response at edge %0d, seen the response at edge %0d",
+                       CU, credit, kind, grant, expected, edge_count));
+    end
+  endfunction
+
+  // Credits still unused when the watch ends must not be older than a grant and a hit
+  function automatic void end_watch();
+    foreach (watched_credits[index])
+      if (watched_credits[index] + HIT_LATENCY <= edge_count) begin
+        cu_credits_late[CU]++;
+        fail($sformatf("CU%0d credit sampled at edge %0d was not taken by a grant at edge %0d (no response at edge %0d)",
+                       CU, watched_credits[index], watched_credits[index] + 1, watched_credits[index] + HIT_LATENCY));
+      end
+    watched_credits.delete();
+    watching = 0;
+  endfunction
+
   // RESPONSE CHECK
   function automatic void take_response();
     int wave = int'(rsp_wave);
@@ -113,7 +183,13 @@ module ifu_cu_model #(
     if (responses > RSP_CREDITS + credits_matured)
       fail($sformatf("CU%0d response %0d exceeds its credits (%0d returned in time)",
                      CU, responses, credits_matured));
-    credit_due.push_back(edge_count + random_range(cu_credit_delay_min[CU], cu_credit_delay_max[CU]));
+    if (kept < cu_credit_keep[CU])
+      kept++;
+    else
+      credit_due.push_back(edge_count + random_range(cu_credit_delay_min[CU], cu_credit_delay_max[CU]));
+    if (watching)
+      follow_credit();
+    last_response = edge_count;
 
     if (!busy[wave]) begin
       fail($sformatf("CU%0d response for wave %0d, which has no fetch in flight", CU, wave));
@@ -247,10 +323,14 @@ module ifu_cu_model #(
           fail($sformatf("CU%0d ready rose %0d cycles after reset, before the tag sweep could end",
                          CU, edge_count - release_edge));
       end
+      if (credit_watch && !watching)
+        start_watch();
       if (req_valid && req_ready)
         take_request();
       if (rsp_valid)
         take_response();
+      if (!credit_watch && watching)
+        end_watch();
 
       // The port holds three requests and every granted one holds a credit
       if (busy_count() + responses - credits_returned > RSP_CREDITS + 3)
@@ -259,6 +339,12 @@ module ifu_cu_model #(
       if (rsp_credit) begin
         credit_edges.push_back(edge_count);
         credits_returned++;
+        if (watching)
+          watched_credits.push_back(edge_count);
+      end
+      while (kept > cu_credit_keep[CU]) begin
+        kept--;
+        credit_due.push_back(edge_count);
       end
       check_ages();
       plan_request();

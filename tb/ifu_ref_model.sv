@@ -10,6 +10,7 @@ package ifu_ref_model;
   localparam int AGE_LIMIT = 16;
   localparam int WAIT_BOUND = AGE_LIMIT + 7;
   localparam int HIT_LATENCY = 7;
+  localparam int CREDIT_LOOP = 8;
   localparam int SWEEP = 64;
   localparam int MARCH_CYCLES = 10 * 256;
 
@@ -327,6 +328,7 @@ package ifu_ref_model;
   int            cu_slot_phase [CUS];
   int            cu_credit_delay_min [CUS];
   int            cu_credit_delay_max [CUS];
+  int            cu_credit_keep [CUS];       // credits held back from the next responses
   int            stream_tag = 30'h200000;
 
   // A new line in one of the sets 16 to 63, which the hit working sets leave alone.
@@ -400,6 +402,10 @@ package ifu_ref_model;
   int  cu_accepted [CUS];
   int  cu_responses [CUS];
   int  cu_max_wait [CUS];
+  bit  credit_watch = 0;
+  int  cu_credits_at_zero [CUS];   // credit sampled on an edge without a grant
+  int  cu_credits_at_grant [CUS];  // credit sampled on the edge of a grant
+  int  cu_credits_late [CUS];
   int  bank_responses [BANKS];
   int  total_accepted = 0;
   int  total_responses = 0;
@@ -486,6 +492,10 @@ package ifu_ref_model;
       cu_slot_phase[cu] = 0;
       cu_credit_delay_min[cu] = 0;
       cu_credit_delay_max[cu] = 2;
+      cu_credit_keep[cu] = 0;
+      cu_credits_at_zero[cu] = 0;
+      cu_credits_at_grant[cu] = 0;
+      cu_credits_late[cu] = 0;
       cu_outstanding[cu] = 0;
       cu_waiting[cu] = 0;
       cu_ready_seen[cu] = 0;

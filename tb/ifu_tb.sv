@@ -700,6 +700,75 @@ module ifu_tb;
     configure(packet(OPCODE_WEIGHTS, 0, 0, 0));
   endtask
 
+  // RESPONSE CREDIT TIMING
+  // A credit sampled at edge e is taken by the grant at e + 1, so each credit is reused every 8 cycles and a port
+  // with k credits gets k hits per 8 cycles. In every 8 cycles below 8 credits, one credit comes back at zero
+  // credits and k - 1 on the edge of a grant.
+  task automatic credit_window(string name, int credits [4], int cycles);
+    int at_zero [4];
+    int at_grant [4];
+    int late [4];
+    int accepted [4];
+    int rounds = cycles / CREDIT_LOOP;
+
+    for (int cu = 0; cu < 4; cu++) begin
+      at_zero[cu] = cu_credits_at_zero[cu];
+      at_grant[cu] = cu_credits_at_grant[cu];
+      late[cu] = cu_credits_late[cu];
+      accepted[cu] = cu_accepted[cu];
+    end
+    measure(cycles);
+
+    for (int cu = 0; cu < 4; cu++) begin
+      int zero_expected = credits[cu] < RSP_CREDITS ? rounds : 0;
+      int hits_expected = credits[cu] * rounds;
+      at_zero[cu] = cu_credits_at_zero[cu] - at_zero[cu];
+      at_grant[cu] = cu_credits_at_grant[cu] - at_grant[cu];
+      late[cu] = cu_credits_late[cu] - late[cu];
+      accepted[cu] = cu_accepted[cu] - accepted[cu];
+      $display("credit timing %s: CU%0d with %0d credits gave %0d hits and took %0d fetches in %0d cycles, credits back at zero %0d, on a grant %0d, late %0d",
+               name, cu, credits[cu], window_cu[cu], accepted[cu], cycles, at_zero[cu], at_grant[cu], late[cu]);
+      if (window_cu[cu] != hits_expected || accepted[cu] != hits_expected)
+        fail($sformatf("credit timing %s: CU%0d gave %0d hits and took %0d fetches in %0d cycles, expected %0d of each from %0d credits reused every %0d cycles",
+                       name, cu, window_cu[cu], accepted[cu], cycles, hits_expected, credits[cu], CREDIT_LOOP));
+      if (at_zero[cu] != zero_expected || at_grant[cu] != hits_expected - zero_expected)
+        fail($sformatf("credit timing %s: CU%0d had %0d credits back at zero credits and %0d on the edge of a grant, expected %0d and %0d",
+                       name, cu, at_zero[cu], at_grant[cu], zero_expected, hits_expected - zero_expected));
+      if (late[cu] != 0)
+        fail($sformatf("credit timing %s: CU%0d had %0d credits not taken by the grant on the next edge",
+                       name, cu, late[cu]));
+    end
+  endtask
+
+  // CU0 to CU3 hit in their own banks and return each credit in the cycle after the response. They first hold
+  // back all but 1, 2, 4 and 7 credits, then return the rest and run at one hit per cycle.
+  task automatic credit_timing_case();
+    int low [4] = '{1, 2, 4, 7};
+    int full [4] = '{8, 8, 8, 8};
+
+    wait_check = 0;
+    clear_pools();
+    for (int cu = 0; cu < 4; cu++) begin
+      pool_lines(cu, WORK_TAG, 0, 16, 1 << cu);
+      pool_traffic(cu, 100, 0, 0);
+      cu_credit_keep[cu] = RSP_CREDITS - low[cu];
+    end
+    credit_watch = 1;
+    tick(40);
+    credit_window("kept credits", low, 200);
+
+    for (int cu = 0; cu < 4; cu++)
+      cu_credit_keep[cu] = 0;
+    tick(40);
+    credit_window("all credits", full, 200);
+    $display("credit timing: %0.3f hits per cycle with every credit taken on the next edge", real'(window_total) / 200.0);
+
+    credit_watch = 0;
+    tick(2);
+    drain("credit timing");
+    wait_check = 1;
+  endtask
+
   task automatic run_conflict();
     int requests_before;
 
@@ -718,6 +787,8 @@ module ifu_tb;
     conflict_phase("CU pairs per bank", 500);
     for (int cu = 0; cu < CUS; cu++)
       check_share("CU pairs per bank", cu, 0.5, 0.05);
+
+    credit_timing_case();
 
     // Weighted round robin, with every wait below the age limit
     configure(packet(OPCODE_WEIGHTS, 0, 0, weights_word(3, 1, 0, 0, 0, 0, 0, 0)));
