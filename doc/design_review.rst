@@ -351,8 +351,9 @@ open.
        no credit count and a slot takes no credit, so nothing races for the last
        one.
      - ``pipeline_credits`` (``make model`` on 648c4f1) and ``+test=fills`` (CUs
-       that return credits late) pass. No bench case returns a credit on each edge
-       around an announcement.
+       that return credits late) pass, and ``+test=conflict`` checks credits
+       returned on the edge of a grant and at zero credits (R-G3). No bench case
+       returns a credit on each edge around an announcement.
    * - C9
      - The plan did not class the view registers. Kept through a ``rst_n`` in
        mid-traffic, they would show old waiters for an edge, and a leftover could be
@@ -755,8 +756,12 @@ all in the documents.
        cycle.
      - Minor
      - Fixed in the plan (Pipeline): ``rsp_credit`` enters both candidates, as it
-       does in the RTL and in the proof. No bench case returns credits on the edge
-       after sampling with one CU per bank. Open for that case.
+       does in the RTL and in the proof. ``+test=conflict`` now runs CU0 to CU3 on
+       their own banks, returning each credit in the cycle after the response with
+       1, 2, 4, 7 and 8 credits held, and checks that every credit sampled at edge e
+       is taken by the grant at e + 1 (25, 50, 100 and 175 hits in 200 cycles, then
+       200 on each port). It passes on 929751c and failed with the grant expected
+       one edge later. Closed.
    * - R-G4
      - The new input path from ``req_valid`` into the copies against the 375 ps
        budget, with the input register's enable ending at a clock gate clocked
