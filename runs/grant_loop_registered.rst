@@ -116,7 +116,11 @@ aged bit held for one cycle only (port 6)      same case, where the second and  
 ============================================== ================================ ==========
 
 The case of 19 grants that checked the age order on bank 0 now runs on all four
-banks. The conflict run takes 9,279 cycles, against 5,232 before.
+banks. The conflict run takes 9,279 cycles, against 5,232 before. The design
+review's case R-G3 then added a credit timing phase to it (one CU per bank, each
+credit returned in the cycle after its response, 1 to 8 credits held, each credit
+taken by the grant on the next edge), which passes and brings the run to 9,786
+cycles. The mutant count stays at 27 of 30 and 19 of 20.
 
 Two survivors remain besides the two of the record "Bench and mutants":
 
