@@ -16,19 +16,23 @@ set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$::flow(MAX_ROUTING_LAYER) 0.1
 
 # CLOCK TRUNKS
-# The trunks from the clock port down to the leaf buffers get twice the width
-# and spacing on M4 to M7, so that their delay follows the length of the route
-# and not its neighbours. The nets below the leaf buffers keep the default
-# rule: with all 1,937 nets above the flops on the wide rule, the detailed
-# router's first pass ran 63 minutes to 90% and left 48,894 violations there,
-# against 21,018 without.
+# The trunks from the clock port down to the leaf buffers keep the default
+# width and get twice the spacing on M4 to M7, so that their delay follows the
+# length of the route and not its neighbours' switching. Twice the width is not
+# legal in the kit: its width tables allow only 0.024, 0.12 and 0.216 um and up
+# on M4 and M5 and 0.032 and 0.16 um and up on M6 and M7, so a rule of 0.048
+# and 0.064 um left 1,161 Rect Only markers after six passes of the detailed
+# route (run record "Fourth routed database"). The nets below the leaf buffers
+# keep the default rule: with all 1,937 nets above the flops on a wide rule,
+# the detailed router's first pass ran 63 minutes to 90% and left 48,894
+# violations there, against 21,018 without.
 source $::env(PROJECT_DIR)/flow/clock_procs.tcl
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [um [expr { 2 * [$layer getWidth] }]]
+  lappend widths $name [um [$layer getWidth]]
   lappend spacings $name [um [expr { 2 * [$layer getSpacing] }]]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -55,7 +59,7 @@ foreach net [lsort -unique $trunk_nets] {
     incr trunks
   }
 }
-puts "clock trunks with the wide rule: $trunks"
+puts "clock trunks with the spacing rule: $trunks"
 
 # GLOBAL ROUTE
 # pin_access is not run here: it stops with DRT-0074 (no access point) on 397
