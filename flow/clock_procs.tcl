@@ -274,3 +274,172 @@ proc name_driver { load name } {
   }
   error "name_driver: no driver on the net of [[$load getInst] getName]"
 }
+
+# MACRO CLOCK LEAD
+# Each macro clock pin hangs on an ungated net of its own sub-tree, so that it
+# arrives 40 ps ahead of the mean arrival of the flops within 60 um. The pin's
+# load and the wire to it arrive later than the net's driver, by 12 to 63 ps on
+# the tree of b256335, which then left the macros up to 44 ps late instead of
+# 40 ps early. So each pin is moved in rounds: its offset from its driver is
+# measured, added to every untried candidate net's arrival, the pin moves to
+# the best one, and the parasitics are estimated again. A net takes one moved
+# pin a round, since each pin's load moves the others on its net, and each pin
+# ends on the net where it was measured nearest its target. Delay and balance
+# buffers are no candidates, because the balance on the global routes bypasses
+# delay buffers with all their loads.
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach name {clk rclk wclk} {
+      set iterm [$inst findITerm $name]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_arrival { iterm } {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc macro_lead { iterm } {
+  global sub_tree_cache
+  set radius [ord::microns_to_dbu 60]
+  set tree [sub_tree [$iterm getNet]]
+  if { $tree < 0 } {
+    error "macro_lead: [[$iterm getInst] getName] is on no sub-tree"
+  }
+  set root [[[$::block findInst u_clock_root.u_tree_mux_$tree] findITerm Y] getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set sum 0.0
+  set count 0
+  foreach net [tree_nets $root 1] {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { [[$load getMTerm] getName] ne "CLK" || ![string match SDFH* [[$inst getMaster] getName]] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) < $radius } {
+        set sum [expr { $sum + [arrival $inst CLK] }]
+        incr count
+      }
+    }
+  }
+  set candidates {}
+  foreach net [tree_nets $root 0] {
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if { [$driver isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+           && ![regexp {^clock_(delay|balance)_} [$inst getName]] } {
+        lassign [$inst getLocation] x y
+        lappend candidates [list $net [arrival $inst Y] [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+      }
+    }
+  }
+  if { $count == 0 || $candidates eq {} } {
+    error "macro_lead: no register tree near [[$iterm getInst] getName]"
+  }
+  return [list [expr { $sum / $count }] $count $candidates]
+}
+
+proc net_driver_arrival { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [pin_arrival $iterm]
+    }
+  }
+  error "net_driver_arrival: [$net getName] has no driver"
+}
+
+proc estimate_clock_edits { parasitics } {
+  # An estimate from placement empties the estimator's list of nets made
+  # invalid by hand edits, which an estimate from the global routes keeps.
+  estimate_parasitics -placement
+  if { $parasitics eq "global_routing" } {
+    estimate_parasitics -global_routing
+  }
+}
+
+proc hang_macros { pins parasitics rounds } {
+  global sub_tree_cache
+  set radius [ord::microns_to_dbu 60]
+  set measured {}
+  for { set round 0 } { $round < $rounds } { incr round } {
+    array unset sub_tree_cache
+    set moved 0
+    set taken {}
+    foreach iterm $pins {
+      set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lassign [macro_lead $iterm] mean count candidates
+      set target [expr { $mean - 40.0 }]
+      set net [$iterm getNet]
+      set actual [pin_arrival $iterm]
+      dict set measured $key [$net getName] [list $net [expr { abs($actual - $target) }]]
+      if { abs($actual - $target) <= 10.0 } {
+        continue
+      }
+      set offset [expr { $actual - [net_driver_arrival $net] }]
+      set best $net
+      set best_cost [expr { abs($actual - $target) - 5.0 }]
+      foreach candidate $candidates {
+        lassign $candidate candidate_net net_arrival distance
+        if { [dict exists $taken $candidate_net] || [dict exists $measured $key [$candidate_net getName]] } {
+          continue
+        }
+        set cost [expr { abs($net_arrival + $offset - $target) + ($distance > $radius ? 1000.0 : 0.0) }]
+        if { $cost < $best_cost } {
+          set best_cost $cost
+          set best $candidate_net
+        }
+      }
+      if { $best ne $net } {
+        $iterm disconnect
+        $iterm connect $best
+        dict set taken $best 1
+        incr moved
+      }
+    }
+    puts "macro clocks round $round: $moved pins moved"
+    if { $moved == 0 } {
+      break
+    }
+    estimate_clock_edits $parasitics
+  }
+
+  # Each pin ends on the net where it was measured nearest its target.
+  set moved 0
+  foreach iterm $pins {
+    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set best [$iterm getNet]
+    set best_error 1e12
+    dict for {name entry} [dict get $measured $key] {
+      lassign $entry net error
+      if { $error < $best_error } {
+        set best_error $error
+        set best $net
+      }
+    }
+    if { $best ne [$iterm getNet] } {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "macro clocks: $moved pins back on their best net"
+  if { $moved > 0 } {
+    estimate_clock_edits $parasitics
+  }
+  array unset sub_tree_cache
+  foreach iterm $pins {
+    lassign [macro_lead $iterm] mean count candidates
+    puts [format "macro clock %s/%s on %s: %.1f ps, flops nearby %.1f ps (%d), lead %.1f ps" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] \
+      [pin_arrival $iterm] $mean $count [expr { $mean - [pin_arrival $iterm] }]]
+  }
+}

@@ -425,6 +425,8 @@ foreach entry $macro_pins {
   puts [format "%s/%s on %s: %.1f ps, flops nearby %.1f ps (%d), %.1f um away" [$macro getName] \
     [[$iterm getMTerm] getName] [$net getName] $net_arrival [expr { $sum / $count }] $count [um $distance]]
 }
+estimate_parasitics -placement
+hang_macros [lmap entry $macro_pins { lindex $entry 0 }] placement 5
 
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival at the registers, so the

@@ -307,3 +307,13 @@ foreach move $moves {
   $pin connect $best
 }
 puts "clock balance: [llength $bypasses] delay buffers bypassed, [llength $moves] gates moved, $delayed units delayed, $unchanged left"
+
+# MACRO CLOCKS
+# The balance moves nets that macros hang on, and the global routes give the
+# wires to the macro pins, so the macros' lead is set again here. On extracted
+# parasitics (the ECO stage) a moved pin's net would have none, so the pins
+# stay where they are.
+if { $clock_edit_parasitics eq "global_routing" } {
+  estimate_clock_edits global_routing
+  hang_macros [macro_clock_pins] global_routing 5
+}
