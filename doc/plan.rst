@@ -451,15 +451,20 @@ from the sub-tree roots"), and later flops can only move to earlier tree nets.
   gate moves with its flops. These buffers switch on every edge, and the rail
   share of the IR budget does not count them yet.
 - The macro clock pins are taken off before the tree is built and are no unit of
-  any balance. After the leaf balance each macro joins the ungated net of its
-  bank's sub-tree whose arrival lies nearest 40 ps ahead of the mean arrival of
-  that sub-tree's flops within 60 um. Against a driving register on another
-  sub-tree the lead is 40 ps give or take the offset between the sub-trees and
-  the leaf spread, and no later step sets it again.
-- The trunks (every tree net that drives no flop) get a rule of twice the width
-  and spacing on M4 to M7, and clock nets are routed on M4 to M7 apart from the
-  pin connections. The track budgets under Sizes and margins do not count the
-  wide trunks yet.
+  any balance. After the leaf balance each macro joins an ungated net of its
+  bank's sub-tree so that the pin itself arrives 40 ps ahead of the mean arrival
+  of that sub-tree's flops within 60 um. The pin's load and wire make it 12 to
+  63 ps later than its net's driver, so the pins are moved in rounds on measured
+  arrivals, and each ends on the net where it came nearest its target. Delay and
+  balance buffers are not used, since the second balance bypasses delay buffers
+  with all their loads. The global route stage sets the leads once more after its
+  balance. Against a driving register on another sub-tree the lead is 40 ps give
+  or take the offset between the sub-trees and the leaf spread.
+- The trunks (every tree net that drives no flop) get twice the spacing on M4 to
+  M7 at the default width, and clock nets are routed on M4 to M7 apart from the
+  pin connections. Twice the width is not a legal width in the kit's width tables
+  (Fourth routed database). The track budgets under Sizes and margins do not count
+  the trunks' extra spacing yet.
 - After the global route the sub-trees (to 10 ps) and then the leaves (to 25 ps
   of the median) are balanced again on the global routes' parasitics, which
   follow the routed clock wires far better than the placement's estimates. This
