@@ -31,3 +31,7 @@ named by its title in the last column.
    "Fourth database, global route (two attempts stopped at EST-0104)", "bb433d0, flow of 0b2b1e0", "global route", "-62.0", "-26,641", "-12.6", "0", "--", "--", "Fourth routed database"
    "Fourth database, detailed route with the trunks' wide rule", "bb433d0, flow of 0b2b1e0", "detailed route (stopped after pass 6)", "--", "--", "--", "0", "1,182 after pass 6, 1,161 of them Rect Only", "--", "Fourth routed database"
    "Synthesis with the grant loop from registered requests", "929751c", "synthesis", "--", "--", "--", "--", "--", "--", "Grant loop from registered requests"
+   "Fifth database, tree stage", "929751c, flow of b256335", "clock tree", "-1.6", "-1.8", "-7.5", "--", "--", "12,436", "Fifth routed database"
+   "Fifth database, global route, trunks at twice the spacing", "929751c, flow of b256335", "global route", "-30.0", "-387", "-21.2", "0", "--", "--", "Fifth routed database"
+   "Sixth database, tree stage, macro leads on measured arrivals", "929751c, flow of cf46729", "clock tree", "0.0", "0.0", "-7.6", "--", "--", "12,389", "Fifth routed database"
+   "Sixth database, global route", "929751c, flow of cf46729", "global route (detailed route stopped in its first pass)", "-24.3", "-100", "-31.8", "0", "--", "--", "Fifth routed database"
