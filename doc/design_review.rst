@@ -399,14 +399,11 @@ open.
      - Answered by the flow, plan text fixed (Clock tree). ``flow/cts.tcl`` takes the
        macro clock pins off before the tree and, after the leaf balance, hangs each
        on its sub-tree's ungated net nearest 40 ps ahead of the mean arrival of that
-       sub-tree's flops within 60 um. The pin itself came out 12 to 63 ps later
-       than its net, so since cf46729 the pins are moved in rounds on measured pin
-       arrivals, at the tree stage and again after the balance of the global route
-       stage.
-     - Sixth database (Fifth routed database): leads of +19 to +59 ps at the tree
-       stage and +29 to +44 ps at the global route, from -28 to +22 ps on the fifth.
-       The lead on extraction at SS and FF and hold at FF on the macro inputs: not
-       yet run, since the sixth database has not been routed. Open.
+       sub-tree's flops within 60 um. The re-balance in ``flow/eco_clock.tcl`` takes
+       flops only. Nothing sets the lead again after the global route.
+     - The tree stage reports each macro's arrival, not its lead over the flops that
+       drive it. The lead after the re-balance and on extraction at SS and FF, and
+       hold at FF on the macro inputs: not yet run on 648c4f1. Open.
    * - C13
      - The registers that drive a macro put bit i on sub-tree i mod 4, so for three
        quarters of the inputs the lead depends on the sub-tree offset and the leaf
@@ -511,12 +508,9 @@ open.
        strip's budget at the cut between banks 1 and 2 counts them.
      - Medium
      - Open. The plan now says that the track budgets do not count them (Clock tree).
-       The rule is set in ``flow/global_route.tcl``. Twice the width is not a width
-       that the kit allows on M4 to M7 (Fourth routed database), so since b256335
-       the trunks keep the default width with twice the spacing.
-     - The fifth database's global route has no overflow with the 153 trunks on
-       the spacing rule (Fifth routed database). Usage by layer over the band and
-       at that cut was not read.
+       The rule is set in ``flow/global_route.tcl``.
+     - Global route usage by layer over the band and at that cut with the trunks
+       routed, and DRC on them: not yet run on 648c4f1.
    * - C22
      - One ``tclk`` buffer feeds the counter, the synchronizer and the four phase
        gates. The plan did not state the check from counter to gate enable at FF,

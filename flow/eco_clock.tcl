@@ -85,24 +85,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc upsize_leaf_drivers { slow_drivers larger } {
-  set upsized 0
-  foreach inst [dict keys $slow_drivers] {
-    set master [[$inst getMaster] getName]
-    if { [dict exists $larger $master] } {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-      incr upsized
-    }
+set upsized 0
+foreach inst [dict keys $slow_drivers] {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $larger $master] } {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    incr upsized
   }
-  puts "leaf drivers: [dict size $slow_drivers] with slow clock pins, $upsized taken one size up"
 }
-
-# On extracted parasitics the swaps wait until the balance's delay buffers are
-# in: the ECO stage on the fifth database aborted in the first insert_buffer
-# after 13 swaps (a vector index assertion).
-if { $clock_edit_parasitics eq "global_routing" } {
-  upsize_leaf_drivers $slow_drivers $larger
-}
+puts "leaf drivers: [dict size $slow_drivers] with slow clock pins, $upsized taken one size up"
 
 # Edits outside the resizer, the swaps above and the placer's moves, leave
 # their nets on the estimator's list of invalid parasitics, and the next
@@ -316,10 +307,6 @@ foreach move $moves {
   $pin connect $best
 }
 puts "clock balance: [llength $bypasses] delay buffers bypassed, [llength $moves] gates moved, $delayed units delayed, $unchanged left"
-
-if { $clock_edit_parasitics ne "global_routing" } {
-  upsize_leaf_drivers $slow_drivers $larger
-}
 
 # MACRO CLOCKS
 # The balance moves nets that macros hang on, and the global routes give the
