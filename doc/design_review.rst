@@ -399,11 +399,14 @@ open.
      - Answered by the flow, plan text fixed (Clock tree). ``flow/cts.tcl`` takes the
        macro clock pins off before the tree and, after the leaf balance, hangs each
        on its sub-tree's ungated net nearest 40 ps ahead of the mean arrival of that
-       sub-tree's flops within 60 um. The re-balance in ``flow/eco_clock.tcl`` takes
-       flops only. Nothing sets the lead again after the global route.
-     - The tree stage reports each macro's arrival, not its lead over the flops that
-       drive it. The lead after the re-balance and on extraction at SS and FF, and
-       hold at FF on the macro inputs: not yet run on 648c4f1. Open.
+       sub-tree's flops within 60 um. The pin itself came out 12 to 63 ps later
+       than its net, so since cf46729 the pins are moved in rounds on measured pin
+       arrivals, at the tree stage and again after the balance of the global route
+       stage.
+     - Sixth database (Fifth routed database): leads of +19 to +59 ps at the tree
+       stage and +29 to +44 ps at the global route, from -28 to +22 ps on the fifth.
+       The lead on extraction at SS and FF and hold at FF on the macro inputs: not
+       yet run, since the sixth database has not been routed. Open.
    * - C13
      - The registers that drive a macro put bit i on sub-tree i mod 4, so for three
        quarters of the inputs the lead depends on the sub-tree offset and the leaf
@@ -426,9 +429,10 @@ open.
        section Clocks). Sign-off's clock check holds the port registers near that
        mean.
      - First sign-off run: 11 port registers more than 46.9 ps from the mean, on the
-       RTL of b154945. Port budgets at SS and FF, hold buffers on input paths and
-       the Liberty view's latency (``make check-views``): not yet run on 648c4f1.
-       Open.
+       RTL of b154945. On the fifth routed database (929751c) no port class is among
+       the setup misses, hold at FF misses by up to 9.7 ps from ``l2_rsp_data``, and
+       ``make check-views`` passes with the Liberty arcs against flat timing. The
+       clocks check on the port registers has not run since the first run. Open.
    * - C15
      - 285 + 100 + 90 = 475 ps for the west-corner flops, more than the 450 ps
        target, so either those flops miss the target or the estimate is wrong.
@@ -449,10 +453,9 @@ open.
      - High
      - Open. The balance steps read late arrivals only, so FF is not balanced. Hold
        is repaired at FF after the last clock change of each stage.
-     - Per-sub-tree mean and spread at SS and FF on extraction, hold at FF across
-       sub-trees and the hold-buffer share: not yet run on 648c4f1. The shares of
-       6.10% and 6.19% (First sign-off run; Bundled grid and the ECO stage) come
-       from trees built before dc38aaf.
+     - Fifth routed database: hold-buffer share 6.00% (7,252 cells), hold at FF
+       -13.8 ps on 51 endpoints, all short scan and input paths. Per-sub-tree mean
+       and spread at FF on extraction were not read. Open.
    * - C17
      - The sub-trees part at the muxes, so flops on different sub-trees share only
        about 100 ps of tree wherever they sit, and most control-to-data paths inside
@@ -474,9 +477,10 @@ open.
        follows the last clock change. The re-balance centres on the median because
        it also removes delay buffers and moves late gates. ``make check-skew`` holds
        skew on sign-off's extraction under 80 ps.
-     - Skew within ``clk`` and each phase and the sub-tree offsets after the tree,
-       after the re-balance and on extraction at SS and FF: not yet run on
-       648c4f1. ``make check-skew`` measures at SS only. Open.
+     - Fifth routed database: 83.9 ps after the tree and 112.6 ps after the
+       re-balance on estimates, 113.3 ps within ``clk`` on sign-off's SS extraction
+       and 70.8 to 101.4 ps within the phases. ``make check-skew`` measures at SS
+       only. Open.
    * - C19
      - The held set named the muxes and buffers, not the clock gates and clones,
        delay buffers, port buffer, ``tclk`` buffer, phase gates or lockup latches, and a
@@ -489,8 +493,10 @@ open.
        latches are not held. The ``clk`` pin drives the muxes with no port buffer.
        The global route and ECO stages upsize slow leaf drivers before they hold
        the tree. The swaps name their runs.
-     - Masters of all clock cells before and after repair, and sign-off's slew and
-       capacitance checks on the clock nets of 648c4f1: not yet run. Open.
+     - Sign-off's electrical check on the fifth routed database: no capacitance
+       miss, 542 slew pins at SS, the worst on data nets and on clock gate clones'
+       SE pins. Clock pin slew at TT (the clocks check) and the masters of the
+       clock cells before and after repair were not read. Open.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the
@@ -499,18 +505,22 @@ open.
      - Medium
      - Open. The plan now says that the rail share does not count them (Clock tree).
        Clock tree from the sub-tree roots placed 1,192 delay buffers.
-     - Static IR drop at 1.25 times both workloads after the re-balance by bump area,
-       and the delay cells' count, area and power per bump area and phase: not yet
-       run on 648c4f1.
+     - Fifth routed database: the workload drop passes in sign-off (1.67% on VDD at
+       a leaf clock buffer, 1.54% on VSS), and ``make check-ir-shift`` gives
+       0.63% and 0.54% at 1.25 times in shift. The delay cells' count, area and power per bump
+       area and phase were not read.
    * - C21
      - The trunks of four sub-trees that span the core run at twice the width and
        spacing on M4 to M7, and neither the M6 budget over the band nor the north
        strip's budget at the cut between banks 1 and 2 counts them.
      - Medium
      - Open. The plan now says that the track budgets do not count them (Clock tree).
-       The rule is set in ``flow/global_route.tcl``.
-     - Global route usage by layer over the band and at that cut with the trunks
-       routed, and DRC on them: not yet run on 648c4f1.
+       The rule is set in ``flow/global_route.tcl``. Twice the width is not a width
+       that the kit allows on M4 to M7 (Fourth routed database), so since b256335
+       the trunks keep the default width with twice the spacing.
+     - The fifth database's global route has no overflow with the 153 trunks on
+       the spacing rule (Fifth routed database). Usage by layer over the band and
+       at that cut was not read.
    * - C22
      - One ``tclk`` buffer feeds the counter, the synchronizer and the four phase
        gates. The plan did not state the check from counter to gate enable at FF,
@@ -520,10 +530,11 @@ open.
      - Plan text fixed for the measurement (Clock tree), open for the checks.
        ``make check-skew`` in shift mode measures the offsets and the skew within
        each phase on the sub-trees with their delay buffers.
-     - ``make scan-shift`` passes on the stitched netlist of bb433d0, before the
-       tree (Fourth routed database). Shift-mode STA at SS and FF with the gating
-       checks and the minimum pulse width, and the offsets and per-phase skew on
-       extraction: not yet run on a netlist after 648c4f1.
+     - ``make scan-shift`` passes on the final and hand-off netlists of the fifth
+       routed database. There, sign-off's shift mode meets setup and misses hold by
+       28.4 ps at SS on 5 endpoints, and ``make check-skew`` gives offsets of 2,488.7
+       to 2,506.2 ps and 70.8 to 101.4 ps within the phases on extraction (Fifth
+       routed database). Open for the phase skew.
    * - C23
      - The plan did not say whether the 80 ps skew leaves out the macros' lead, at
        which corner skew is measured, or whether clock delay cells count towards
@@ -767,15 +778,19 @@ all in the documents.
        budget, with the input register's enable ending at a clock gate clocked
        about 90 ps early.
      - Minor
-     - Fixed in the plan (row P): about 100 ps left. Sign-off's port timing on a
-       routed database of 929751c: not yet run.
+     - Fixed in the plan (row P): about 100 ps left. Sign-off's setup at SS on the
+       fifth routed database (929751c) lists no class from a ``cu*`` input among
+       its 395 failing endpoints (Fifth routed database). Closed.
    * - R-G5
      - The loop of stage A recomputed with the clock gate endpoint, the wire there
        and back, the sub-tree penalty and the hold wire beside the arbitration:
        about 100 ps of slack, not 250.
      - Minor
-     - Fixed in the plan (row A and the text after the table). Sign-off setup on a
-       routed database of 929751c: not yet run.
+     - Fixed in the plan (row A and the text after the table). Sign-off setup on the
+       fifth routed database: the loop's gate ends miss by up to 52.2 ps (replay
+       queue head gates from ``aged``), and ``aged`` into the banks' T request
+       registers by 77.2 ps, so the plan's 100 ps did not hold on the routed wires
+       (Fifth routed database). Open.
    * - R-G6
      - Pointer, count and aged pointer in a cycle without a grant, and the pointer
        when a slot withholds the port at it. Neither document said.
@@ -798,14 +813,14 @@ all in the documents.
      - ``rst_n`` in mid-traffic and the first cycle after it, with the grant unknown
        before the first edge in reset. Reset enters both candidates.
      - None
-     - Holds. ``+test=reset`` passes on 929751c; ``make reset-x`` on a netlist of
-       929751c: not yet run.
+     - Holds. ``+test=reset`` passes on 929751c, and ``make reset-x`` passes on the
+       final and hand-off netlists of the fifth routed database. Closed.
    * - R-G10
      - Scan and clock of the 40 new flops: control registers on the port's own
        sub-tree, loaded every cycle, about 1.3 flops a chain.
      - None
-     - Holds. Chain lengths on a placement of 929751c (``make check-chains``): not
-       yet run.
+     - Holds. ``make check-chains`` on the fifth database's chain stage: 32 chains
+       of 466 to 467 flops (Fifth routed database). Closed.
    * - R-G11
      - The copies in shift and capture. Captured copies can disagree with the
        port state and make two arbiters grant one port, in test only.

@@ -144,13 +144,11 @@ rail at 1.25 times its workload's power (2.4% at the workload), covers the path 
 those feed points to the cell pins. Drop in the package and bumps above the feed
 points belongs to the chip's share of the supply budget.
 
-Sign-off last read 4.47% on VDD and 3.53% on VSS at the workload on the second
-routed database, which has the grid before this one (Bundled grid and the ECO
-stage), so the workload misses its share there. The present grid has not been
-routed or signed off. A study on that database's placement and workload power,
-rebuilt with the present grid, gives 1.71% on VDD and 1.63% on VSS at the workload,
-and 0.62% and 0.53% in shift at 1.25 times (Drop split and the rebuilt grid). These
-are study figures, not sign-off results.
+Sign-off reads 1.67% on VDD and 1.54% on VSS at the workload on the fifth routed
+database, which has the present grid, at 113.5 mW of workload power with the SRAM
+power estimated (Fifth routed database). The shift drop at 1.25 times is
+0.63% on VDD and 0.54% on VSS (phase 0, 16.6 mW at 1.25 times). The second routed database, with the grid before this one, read
+4.47% and 3.53%.
 
 Clocks
 ======
@@ -351,12 +349,12 @@ delays, loads or derates, so they carry neither derates nor uncertainty.
 ``make check-views`` holds every setup, hold and clock-to-output arc of each model
 to flat timing of the netlist with the SPEF at the same corner, within 1% or 2 ps,
 whichever is larger, with no load on the outputs. At a 5 fF port load the models
-read early by up to 11.7 ps where the block's wire to a port is long
+read early by up to 12.2 ps where the block's wire to a port is long
 (``l2_req_id[0]``). A model holds only the latest clock-to-output arrival of an
-output, and the earliest is up to 318.5 ps earlier at the slow corner, so hold at
-the chip level cannot be judged on these models. The views were last built and
-checked from the second routed database, and none has been read back by a top
-level.
+output, and the earliest is up to 393.2 ps earlier at the slow corner (209.4 ps at
+the fast one), so hold at the chip level cannot be judged on these models. The
+views were last built and checked from the fifth routed database (Fifth routed
+database), and none has been read back by a top level.
 
 Power
 =====
@@ -379,35 +377,30 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. Sign-off's slack and electrical checks last ran on
-the third routed database, its grid, power and ir checks on the second, and DRC,
-LVS and the other checks on the first (First sign-off run; Bundled grid and the ECO
-stage; Clock tree held through repair). A fourth database, on the RTL of bb433d0,
-reached a detailed route that was stopped before it ended clean, so it has no
-sign-off figures (Fourth routed database). The RTL of 929751c, which starts
-the stage A loop from registers, has not been placed. The ECO stage stands beside
-the flow, so the final database does not contain its edits. Every open item of the
-sign-off stands below with its figure.
+The block is not signed off. Sign-off last judged the fifth routed database (RTL
+929751c, flow of b256335) in groups: routing, placement, grid, macros, power, IR
+drop and LVS pass, and setup, hold, slew and the skew target miss (Fifth routed
+database). Its clocks check is from the first whole run. The ECO stage stands
+beside the flow, so the final database does not contain its edits. Every open item
+of the sign-off stands below with its figure.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func setup -102.1 ps at SS (671 endpoints, a bank's stage C request into a
-                         data macro's write data) and bist -61.3 ps; hold -68.2 ps at SS and
-                         -56.3 ps at FF on scan-input chain heads in every mode (Clock tree held
-                         through repair)
-electrical               485 pins over the slew limit at SS in every mode, worst 0.541 ns at a tree
-                         mux input on the phase-1 test clock, and 140 at TT on clock gate clones'
-                         SE pins (Clock tree held through repair)
+slack                    func and bist setup -77.2 ps at SS (395 and 390 endpoints, TNS -8.42 ns),
+                         led by the ports' grant registers into the banks' T request registers;
+                         capture and shift met; hold -27.9 ps at SS and -13.8 ps at FF on short
+                         scan shift paths and ``l2_rsp_data`` into the link (Fifth routed database)
+electrical               542 pins over the slew limit at SS, 172 at TT and 209 at FF, worst 0.445
+                         ns at a repair buffer and 0.406 ns at clock gate clones' SE pins on
+                         ``scan_en`` (Fifth routed database)
 clocks                   ``tclk`` drives its four registers with no tree between; 222 clock pins
                          over 60 ps of slew at TT (worst 73.5 ps); 11 port registers more than
                          46.9 ps from the mean clock arrival (First sign-off run, not run since)
-ir                       workload drop 4.47% on VDD at a tag macro and 3.53% on VSS at a clock
-                         buffer, against 2.4% (Bundled grid and the ECO stage)
-clock_skew               101.4 ps within ``clk`` and 93.4 ps within shift phase 0 (the others 52.0
-                         to 74.8 ps), target under 80 ps (Clock tree held through repair); the
-                         trunks' wide rule, kept through detailed routing on the fourth database,
-                         uses widths that the kit does not allow (Fourth routed database)
-eco_route                the ECO stage's detailed route held at 732 markers after 85 minutes, so
-                         the stage writes no database (Bundled grid and the ECO stage)
+clock_skew               113.3 ps within ``clk`` and 70.8 to 101.4 ps within the shift phases,
+                         target under 80 ps (Fifth routed database); phase offsets 2,488.7 to
+                         2,506.2 ps pass
+eco_route                the ECO stage aborts in the first buffer insertion of its clock balance
+                         on the fifth routed database, so it writes no database (Fifth routed
+                         database)
 ======================== ===========================================================================

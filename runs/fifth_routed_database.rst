@@ -20,6 +20,8 @@ global placement    613 s
 chains, placement   267 s
 clock tree          1,397 s
 global route        1,598 s
+detailed route      9,389 s  17 passes, about 18 GB on ten threads
+final               104 s    fill, DEF, netlist, GDS
 =================== ======== ===============================================
 
 Clock tree and global route
@@ -76,6 +78,141 @@ database below carries it to the global route.
 
 The picture is the global route stage's congestion map (``reports/grt_congestion.png``),
 with no overflow on any layer.
+
+Detailed route
+--------------
+
+With the trunks at the default width and twice the spacing, the detailed route
+ended clean. The markers after each pass fell as on the third database, which had
+no rule, only more slowly in the first passes (the machine was shared with the
+sixth database's tree and global route during the first two)::
+
+    44,588  8,660  7,328  409  59  7  7  1  1  1  1  1  1  1  3  3  0
+
+The first pass took 44 minutes and the second and third 37 and 36, so the route
+took 2 hours 36 minutes against 78 minutes on the third database. Most of the
+markers after the second pass were end-of-line keep-outs on M2 (2,406 of 7,328),
+none of them of a kind tied to the rule. Sign-off's routing check passes (no open,
+no short, no rule violation, nothing above M7) and notes that it held the ruled
+nets to the LEF's spacing, not to the rule's.
+
+.. image:: img/route_fifth.png
+
+Sign-off on the final database
+------------------------------
+
+The final database was judged by ``signoff run`` in three groups, each with its
+own ``--out``: ``parasitics,slack,clocks,electrical`` on four cores,
+``placement,macros,grid,routing,antenna,power,ir,goals`` and ``drc,lvs`` on two.
+The project's own checks ran on the same database with sign-off's SS parasitics,
+and the hand-off views were built from it.
+
+============================ ============================ ==========================
+Check                        Third database               Fifth database
+============================ ============================ ==========================
+setup, func SS               -102.1 ps, 671 endpoints     -77.2 ps, 395 endpoints,
+                                                          TNS -8.42 ns
+setup, bist SS               -61.3 ps                     -77.2 ps, 390 endpoints
+setup, capture and shift     met                          met
+hold, SS                     -68.2 ps (chain heads)       -27.9 ps, 6 endpoints
+hold, FF                     -56.3 ps (chain heads)       -13.8 ps, 51 endpoints
+slew pins over, SS / TT / FF 485 / 140 / --               542 / 172 / 209
+IR drop, VDD / VSS           4.47% / 3.53% (second)       1.67% / 1.54% (pass)
+routing, placement, grid     pass (first)                 pass
+LVS                          pass (first)                 pass
+============================ ============================ ==========================
+
+IR drop passes for the first time on a routed database: 11.7 mV (1.67%) on VDD at
+a leaf clock buffer of bank 0 and 10.8 mV (1.54%) on VSS at a clock buffer of
+sub-tree 2, against 2.4%, at 113.5 mW of workload power (76.6 mW of it the
+estimated macro power). The grid is the one of 2a9c3d6, whose study predicted
+1.71% and 1.63%.
+
+The setup misses at SS, grouped by class (``runs/scripts/endpoint_classes.py``)::
+
+    395 failing max endpoints in 42 classes
+       120    -77.2 ps  g_bank[].u_bank.u_t_request.q  <-  g_port[].u_port.aged$_SDFF_PN0_
+         4    -71.0 ps  g_port[].u_xbar.u_return.g_phase[].u_gate.u_icg_clone5/ENA  <-  g_bank[].u_bank.rsp_mask[]$_SDFF_PN0_
+         3    -68.4 ps  g_bank[].u_bank.u_data_west.u_macro/wd_in[]  <-  g_bank[].u_bank.c_fill_select[]$_DFFE_PP_
+        23    -52.2 ps  g_port[].u_port.u_queue_head.g_phase[].u_gate.u_icg/ENA  <-  g_port[].u_port.aged$_SDFF_PN0_
+        53    -50.3 ps  g_bank[].u_bank.u_t_request.q  <-  g_port[].u_port.bank_request[]$_SDFF_PN0_
+        14    -48.5 ps  g_bank[].u_miss.waiter_old_q[]$_SDFF_PN0_/D  <-  u_l2_link.slot_cus[]$_SDFF_PN0_
+        36    -38.2 ps  g_bank[].u_bank.lru_q[]$_SDFFE_PN0P_/D  <-  u_rst_sync.u_second
+
+The largest class is new with the registered grant loop: the ports' ``aged`` and
+``bank_request`` copies now start the grant, and their paths into the four banks'
+T request registers cross the block on routed wires. The response crossbar's gate
+clones and the replay queue gates are the clock gate class of the requirements'
+first known risk. The hold misses at FF are short scan shift paths between
+neighbouring flops of a chain and ``l2_rsp_data`` into the link's beat registers,
+none worse than -13.8 ps.
+
+The netlist simulations pass on the final netlist and again on the hand-off
+netlist, and the view check passes on the hand-off views::
+
+    SCAN PASS: 32 of 32 chains                      (4,124 tclk cycles)
+    MBIST PASS: bist_done after 2567 cycles, bist_fail all zero on 12 macros
+    RESET PASS: no control output unknown after either reset
+    PASS chains: 32 chains, 14931 flops and latches traced from scan_in to scan_out
+    PASS arcs_slow: 7004 model arcs; without a flat path: none
+    PASS arcs_fast: 7004 model arcs; without a flat path: none
+
+The project's own checks on the final database, with sign-off's SS parasitics::
+
+    FAIL skew clk: 113.3 ps over 14930 flops (arrivals 373.5 to 486.7, mean 411.2), limit under 80 ps
+    PASS skew tclk_ph0: 70.8 ps over 3882 flops
+    FAIL skew tclk_ph1: 100.8 ps over 3722 flops
+    FAIL skew tclk_ph2: 98.3 ps over 3675 flops
+    FAIL skew tclk_ph3: 101.4 ps over 3651 flops
+    PASS offset tclk_ph0 to tclk_ph1: 2488.7 ps, target 2500 +/- 200 ps
+    PASS slvt: 5.9% of cells (4525 of 77057), limit at most 35%
+    PASS hold_buffers: 6.00% of cell area (7252 cells, 740.0 of 12333.0 um2), limit under 8%
+    PASS floorplan_utilization: 48.2% in 2_6_scan.odb, target 48% +/- 1 point
+    PASS drop VDD: 0.50% (3.18 mV) at the worst phase's power, 0.63% at 1.25 times
+    PASS drop VSS: 0.43% (2.73 mV) at the worst phase's power, 0.54% at 1.25 times
+
+Skew within ``clk`` is 113.3 ps against 112.6 ps on the global routes, so the
+routed clock wires now follow the estimates on which the tree was balanced (the
+third database read 61.7 ps on its estimates and 101.4 ps routed). What is left
+is the balance itself: it moves each unit once against the median and keeps no
+second look, and the estimate after it already spread 112.6 ps. The skew target
+has now missed on three flow attempts, listed in ``signoff/pending``.
+
+Sign-off's clocks check and DRC were still running when this record was
+written, so the clocks row in ``signoff/pending`` keeps the first whole run's
+figures and DRC has no result on this database.
+
+The ECO stage
+-------------
+
+The ECO stage (``make eco``) was started on the routed database beside the
+sign-off groups. Its extraction gave the figures before any edit, close to
+sign-off's (setup -77.2 ps at SS, hold -27.9 ps at SS and -13.8 ps at FF, 561 slew
+pins)::
+
+    before_wns_setup_slow_ps -77.2
+    before_wns_hold_slow_ps -27.9
+    before_wns_hold_fast_ps -13.8
+    before_slew_violations 561
+    leaf drivers: 13 with slow clock pins, 13 taken one size up
+    clock balance: 14930 flops from 373.5 to 486.7 ps, median 409.5, window 30 ps
+    stl_vector.h:1130: ... operator[](size_type) ...: Assertion '__n < this->size()' failed.
+    Signal 6 received
+
+The session aborts in the first ``insert_buffer`` of the clock balance. Four
+copies of the stage, cut off after the clock edits and reading the same
+extraction, abort at the same call: with the leaf-driver swaps moved behind the
+balance, with the placement estimate set as the source of changed nets before the
+edits, with the buffers inserted without ``-location``, and without the
+electrical report before the edits. Three short sessions on the same database,
+which read the extraction (or none), start the incremental global route (or not),
+set the placement source and insert one buffer on a macro clock net, all pass. So
+the cause lies in what the stage does between those and the balance, and is not
+found: the SDC read again on the extracted parasitics, the chain heads' CLK to SI
+arcs enabled again, the routing layer adjustments, the timing reports, or a
+buffer ahead of flop clock pins. None of the four trial changes was kept. The
+stage writes no database, ``make final`` reads the detailed route, and the row
+eco_route in ``signoff/pending`` stands.
 
 Sixth database, to the global route
 -----------------------------------

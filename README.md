@@ -2,35 +2,34 @@
 
 The Sastamala IFU is the instruction cache that the eight compute units (CUs) of one GPU shader array share. It holds 32 KB in four banks of 8 KB, with 64-byte lines interleaved across the banks at 64 bytes, and returns one 32-byte fetch per bank per cycle. Each bank has 2-way tags with parity in one 64x64 register file and data in two 256x128 single-port macros, so the block carries twelve SRAM macros. Misses to one line are merged in a per-bank miss table, and a credited L2 link carries line requests out and fills and configuration packets back. The block is built in ASAP7 at 1,067 MHz (0.937 ns) and signed off flat as `sastamala_ifu`, in four modes: `func`, `shift`, `capture` and `bist`.
 
-![Routed layout of the third database](runs/img/route_held_tree.png)
+![Routed layout of the fifth database](runs/img/route_fifth.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The full design has been routed to GDS three times. The first routed database had a whole `signoff run` in all four modes at the slow, typical and fast corners with extracted parasitics (First sign-off run): 22 checks pass, and it misses setup, hold, slew, clock tree and IR targets; `runs/signoff.csv` holds that run's figures, and no whole run has been made since. The second was rebuilt with a new power grid (Bundled grid and the ECO stage). The third keeps the second's placement and tree and has the global route stage that holds the clock tree through repair and balances it again on the global routes (Clock tree held through repair); sign-off's slack and electrical checks ran on it. All three come from the RTL of b154945.
-
-A fourth database was built whole from the RTL of bb433d0 (registered scheduler view, fill select and BIST select copies) with the grid of 2a9c3d6 and the flow of 0b2b1e0 (Fourth routed database). Its global route ends at -62.0 ps of setup with no overflow, led by the stage A grant loop, and its detailed route, which kept the clock trunks' wide rule, was stopped at 1,182 markers after six passes, 1,161 of them Rect Only on the wide-rule nets, whose widths are not legal widths of the kit's routing layers. It has no sign-off figures. The RTL has since started the stage A loop from registers (929751c), which has not been placed. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest database, the fifth, was built whole from a clean clone on the RTL of 929751c (registered stage A grant loop) with the flow of b256335, whose clock trunks keep the default width at twice the spacing, and routed with no marker (Fifth routed database). Sign-off judged it in groups, each with its own output folder: routing, placement, grid, macros, power, LVS and IR drop pass, and it misses setup at SS in func and bist, hold, slew and the skew target. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds, and DRC has not finished on any rebuilt database. A sixth database carries the macro clock leads of cf46729 to its global route only. The ECO stage aborts in its clock balance on the fifth database, so it stands beside the flow. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -102.1 ps (671 endpoints), bist -61.3 ps, capture met, on the third routed database; -156.6 ps on the second. The fourth database reads -62.0 ps at its global route (not sign-off) | Clock tree held through repair; Bundled grid and the ECO stage; Fourth routed database |
-| Hold in every mode at SS and FF | -68.2 ps at SS and -56.3 ps at FF in every mode, all on scan-input chain heads, whose arcs the flow took out (fixed in 7845559, not yet run) | Clock tree held through repair |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -77.2 ps (395 and 390 endpoints, TNS -8.42 ns), capture and shift met, fifth database at 929751c; -102.1 ps on the third. The sixth database reads -24.3 ps at its global route (not sign-off) | Fifth routed database |
+| Hold in every mode at SS and FF | -27.9 ps at SS (6 endpoints) and -13.8 ps at FF (51 endpoints) | Fifth routed database |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 929751c; of the four survivors, two are those of Bench and mutants and two are new (one equivalent, one unreached), all listed in their records | Grant loop from registered requests |
 | Coverage: 90% of lines and branches | 100% and 100% (763 lines, 296 branches on 929751c), two exclusions with reasons | Grant loop from registered requests |
-| About 50,000 cells | 55,525 logic cells and 14,934 flops at synthesis of 929751c (54,360 at bb433d0), `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Grant loop from registered requests; Cell count by unit |
-| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 47.7% at the floorplan with the 648c4f1 netlist, 53.8% routed | `make check-shares` on the second database; Clock tree held through repair |
-| Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run |
-| SLVT at most 35% of cells | 8.5% | `make check-shares`, Bundled grid and the ECO stage |
-| Skew under 80 ps within clk and each phase | 101.4 ps within clk; 52.0 to 74.8 ps within phases 1 to 3 and 93.4 ps in phase 0, with sign-off's SS parasitics on the third routed database (177.5 ps and 110.5 to 155.9 ps on the second); 61.7 ps on its global routes, 94.8 ps on the fourth's | `make check-skew`, Clock tree held through repair; Fourth routed database |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,406.0 to 2,544.3 ps | `make check-skew`, Clock tree held through repair |
-| Hold buffers under 8% of cell area | 6.19% (7,580 buffers) | `make check-shares`, Bundled grid and the ECO stage |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | sign-off on the second database: workload 4.47% on VDD and 3.53% on VSS (fails); shift 0.86% and 1.03% at 1.25 times. The rebuilt grid of 2a9c3d6 reads 1.71% and 1.63% at the workload and 0.62% and 0.53% in shift in a study on that placement, not yet in sign-off | Bundled grid and the ECO stage; Drop split and the rebuilt grid |
-| Signals on M1 to M7 | routed on M2 to M7, no DRC marker from the router, grid on M8 and M9 | First routed database |
-| DRC and LVS | pass on the first routed database (DRC on 101 of 504 windows, black-box SRAMs); not run on the later ones. The fourth's detailed route did not end clean | First sign-off run; Fourth routed database |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 459 to 460 flops; shift, capture and unload pass on all 32; MBIST passes on all 12 macros; no control output unknown after reset. The same pass on the stitched netlist of bb433d0 (32 chains of 465 to 466 flops), not yet on a final netlist of it | `make scan-shift`, `make mbist-netlist`, `make reset-x`, on the first two routed databases; Fourth routed database |
+| About 50,000 cells | 55,525 logic cells and 14,934 flops at synthesis of 929751c, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Grant loop from registered requests; Cell count by unit |
+| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.4% routed | `make check-shares`, Fifth routed database |
+| Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run; CI's early run |
+| SLVT at most 35% of cells | 5.9% | `make check-shares`, Fifth routed database |
+| Skew under 80 ps within clk and each phase | 113.3 ps within clk; 70.8, 100.8, 98.3 and 101.4 ps within the four shift phases, with sign-off's SS parasitics (101.4 ps within clk on the third database) | `make check-skew`, Fifth routed database |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,488.7 to 2,506.2 ps | `make check-skew`, Fifth routed database |
+| Hold buffers under 8% of cell area | 6.00% (7,252 cells) | `make check-shares`, Fifth routed database |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.67% on VDD and 1.54% on VSS in sign-off (pass, SRAM power estimated); shift 0.63% and 0.54% at 1.25 times (`make check-ir-shift`, pass) | Fifth routed database |
+| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router; sign-off's routing check passes, grid on M8 and M9 | Fifth routed database |
+| DRC and LVS | LVS passes on the fifth database (black-box SRAMs, no device extraction in the kit); DRC had not finished on it when this table was written, and has not run on any database since the first | Fifth routed database |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final and the hand-off netlists | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database |
+| Hand-off views | built from the fifth final database; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | Fifth routed database |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
 
@@ -68,7 +67,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make check-views` | the views against each other: LEF size, pins, layers and sides against the DEF and the GDS, netlist ports against the LEF, the chain order against the netlist's scan connections, and each Liberty arc against flat timing of the netlist at the same corner (within 1% or 2 ps) |
 | `make check-views-bad`, `make check-views-bad-liberty` | the view check on a LEF with one pin on the wrong edge and on a slow model with one setup arc 30 ps too large, passing only when the check fails |
 | `make handoff-sims` | scan shift, MBIST and the four-state reset simulation on the hand-off netlist and chain order |
-| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, the leaves balanced again, slew, setup and hold repair, and the changed nets routed again; it stands beside the flow until its route ends clean, so `make final` reads the detailed route |
+| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, the leaves balanced again, slew, setup and hold repair, and the changed nets routed again; it stands beside the flow until it ends clean (on the fifth database it aborts in the clock balance), so `make final` reads the detailed route |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
 The front stages run on eight threads, the back-end stages on six and detailed routing on ten, so runs repeat exactly.
