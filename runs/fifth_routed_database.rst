@@ -47,8 +47,8 @@ overflow                         --           --           0               0
 
 153 trunk nets carry the spacing rule. The balance on the global routes bypassed
 85 delay buffers, moved 87 clock gates and delayed 31 units, and repair then
-inserted 335 hold buffers. The repaired global route fails on 475 endpoints, most
-of them within 10 ps.
+inserted 335 hold buffers. Setup repair found 475 failing endpoints and, with
+``-repair_tns 0``, worked on the worst alone, which left a TNS of -387 ps.
 
 The worst repaired paths run from a tag macro into the ``ce_in`` pin of a data
 macro of the same bank::
@@ -213,6 +213,16 @@ arcs enabled again, the routing layer adjustments, the timing reports, or a
 buffer ahead of flop clock pins. None of the four trial changes was kept. The
 stage writes no database, ``make final`` reads the detailed route, and the row
 eco_route in ``signoff/pending`` stands.
+
+What was not run
+----------------
+
+No whole ``signoff run`` was made on this database, so the function and logic
+checks on its netlist (gatesim, size, equiv, rtl, structure, crossings), the
+corners, sdc, constrained and exceptions checks, goals with the bench figures and
+the record were not run on it, and ``runs/signoff.csv`` was not renewed. The
+constraint checks ran in CI's early run on its placement. DRC and the clocks
+check had not finished, and the ECO stage wrote no database.
 
 Sixth database, to the global route
 -----------------------------------
