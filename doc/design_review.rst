@@ -519,8 +519,8 @@ open.
        that the kit allows on M4 to M7 (Fourth routed database), so since b256335
        the trunks keep the default width with twice the spacing.
      - The fifth database's global route has no overflow with the 153 trunks on
-       the spacing rule (Fifth routed database). Usage by layer over the band and
-       at that cut was not read.
+       the spacing rule, and DRC passes on the routed database (Fifth routed
+       database). Usage by layer over the band and at that cut was not read.
    * - C22
      - One ``tclk`` buffer feeds the counter, the synchronizer and the four phase
        gates. The plan did not state the check from counter to gate enable at FF,

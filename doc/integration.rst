@@ -379,7 +379,7 @@ Known limits
 
 The block is not signed off. Sign-off last judged the fifth routed database (RTL
 929751c, flow of b256335) in groups: routing, placement, grid, macros, power, IR
-drop and LVS pass, and setup, hold, slew and the skew target miss (Fifth routed
+drop, DRC and LVS pass, and setup, hold, slew and the skew target miss (Fifth routed
 database). Its clocks check is from the first whole run. The ECO stage stands
 beside the flow, so the final database does not contain its edits. Every open item
 of the sign-off stands below with its figure.

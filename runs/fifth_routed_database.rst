@@ -120,6 +120,7 @@ slew pins over, SS / TT / FF 485 / 140 / --               542 / 172 / 209
 IR drop, VDD / VSS           4.47% / 3.53% (second)       1.67% / 1.54% (pass)
 routing, placement, grid     pass (first)                 pass
 LVS                          pass (first)                 pass
+DRC                          pass (first)                 pass (101 of 504 windows)
 ============================ ============================ ==========================
 
 IR drop passes for the first time on a routed database: 11.7 mV (1.67%) on VDD at
@@ -178,9 +179,10 @@ is the balance itself: it moves each unit once against the median and keeps no
 second look, and the estimate after it already spread 112.6 ps. The skew target
 has now missed on three flow attempts, listed in ``signoff/pending``.
 
-Sign-off's clocks check and DRC were still running when this record was
-written, so the clocks row in ``signoff/pending`` keeps the first whole run's
-figures and DRC has no result on this database.
+DRC passes in 67 minutes on 101 of the die's 504 windows, the sign-off's draw.
+86,340 markers lie in the 16 rules that stock blocks break too, which are not
+judged. Sign-off's clocks check was still running when this record was written,
+so the clocks row in ``signoff/pending`` keeps the first whole run's figures.
 
 The ECO stage
 -------------
@@ -199,18 +201,18 @@ pins)::
     stl_vector.h:1130: ... operator[](size_type) ...: Assertion '__n < this->size()' failed.
     Signal 6 received
 
-The session aborts in the first ``insert_buffer`` of the clock balance. Four
+The session aborts in the first ``insert_buffer`` of the clock balance. Six
 copies of the stage, cut off after the clock edits and reading the same
 extraction, abort at the same call: with the leaf-driver swaps moved behind the
 balance, with the placement estimate set as the source of changed nets before the
-edits, with the buffers inserted without ``-location``, and without the
-electrical report before the edits. Three short sessions on the same database,
+edits, with the buffers inserted without ``-location``, without the electrical
+report before the edits, without the SDC read again on the extracted parasitics,
+and without the chain heads' CLK to SI arcs enabled again. Three short sessions on the same database,
 which read the extraction (or none), start the incremental global route (or not),
 set the placement source and insert one buffer on a macro clock net, all pass. So
 the cause lies in what the stage does between those and the balance, and is not
-found: the SDC read again on the extracted parasitics, the chain heads' CLK to SI
-arcs enabled again, the routing layer adjustments, the timing reports, or a
-buffer ahead of flop clock pins. None of the four trial changes was kept. The
+found: the routing layer adjustments ahead of the incremental route, the timing
+reports, or a buffer ahead of flop clock pins. None of the trial changes was kept. The
 stage writes no database, ``make final`` reads the detailed route, and the row
 eco_route in ``signoff/pending`` stands.
 
@@ -221,8 +223,8 @@ No whole ``signoff run`` was made on this database, so the function and logic
 checks on its netlist (gatesim, size, equiv, rtl, structure, crossings), the
 corners, sdc, constrained and exceptions checks, goals with the bench figures and
 the record were not run on it, and ``runs/signoff.csv`` was not renewed. The
-constraint checks ran in CI's early run on its placement. DRC and the clocks
-check had not finished, and the ECO stage wrote no database.
+constraint checks ran in CI's early run on its placement. The clocks check had
+not finished, and the ECO stage wrote no database.
 
 Sixth database, to the global route
 -----------------------------------

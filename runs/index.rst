@@ -35,5 +35,5 @@ named by its title in the last column.
    "Fifth database, global route, trunks at twice the spacing", "929751c, flow of b256335", "global route", "-30.0", "-387", "-21.2", "0", "--", "--", "Fifth routed database"
    "Sixth database, tree stage, macro leads on measured arrivals", "929751c, flow of cf46729", "clock tree", "0.0", "0.0", "-7.6", "--", "--", "12,389", "Fifth routed database"
    "Sixth database, global route", "929751c, flow of cf46729", "global route (detailed route stopped in its first pass)", "-24.3", "-100", "-31.8", "0", "--", "--", "Fifth routed database"
-   "Fifth routed database, sign-off groups", "929751c, flow of b256335", "GDS", "-77.2 (sign-off)", "-8,420 (sign-off)", "-27.9 (sign-off)", "0", "0 router, routing check pass, DRC not finished", "12,333", "Fifth routed database"
+   "Fifth routed database, sign-off groups", "929751c, flow of b256335", "GDS", "-77.2 (sign-off)", "-8,420 (sign-off)", "-27.9 (sign-off)", "0", "0 router, routing check pass, DRC pass", "12,333", "Fifth routed database"
    "Fifth routed database, ECO stage", "929751c, flow of b256335", "ECO (aborted in the clock balance)", "-77.2 (before)", "-8,421 (before)", "-27.9 (before)", "--", "--", "--", "Fifth routed database"
