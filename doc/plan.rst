@@ -924,11 +924,14 @@ M1 and M2   rails, a via stack every      3.0 mV of the 5.6 mV share
   and between M6 pairs 20 um apart fed from both ends they drop
   0.46 x (4.3 mA x 20 / 84) x 20 um / (8 x 0.648 um) = 1.8 mV.
 
-The figures of this grid are study figures on the placement, clock tree and
-workload power of the second routed database, rebuilt with the new grid, and not
-sign-off results (run record "Drop split and the rebuilt grid"). No database has
-been placed or routed on this grid yet. At the worst pins the drop splits as
-follows, in mV at 0.7 V (parts rounded as in the record).
+The table below holds study figures on the placement, clock tree and workload
+power of the second routed database, rebuilt with the new grid (run record "Drop
+split and the rebuilt grid"). Sign-off on the fifth routed database, the first
+routed on this grid, reads 1.67% on VDD and 1.54% on VSS at the workload, against
+the study's 1.71% and 1.63%, and ``make check-ir-shift`` reads 0.63% and 0.54% in
+shift at 1.25 times (run record "Fifth routed database"). At the worst pins of the
+study the drop splits as follows, in mV at 0.7 V (parts rounded as in the
+record).
 
 =================================== ===== ============= ============== ==============
 Part                                Share VDD, bank 1   VDD, buffer at VSS, buffer at
