@@ -431,8 +431,9 @@ open.
      - First sign-off run: 11 port registers more than 46.9 ps from the mean, on the
        RTL of b154945. On the fifth routed database (929751c) no port class is among
        the setup misses, hold at FF misses by up to 9.7 ps from ``l2_rsp_data``, and
-       ``make check-views`` passes with the Liberty arcs against flat timing. The
-       clocks check on the port registers has not run since the first run. Open.
+       ``make check-views`` passes with the Liberty arcs against flat timing.
+       Sign-off's clocks check finds 145 of 3,681 port registers more than 46.9 ps
+       from the mean at SS (worst 68.4 ps). Open.
    * - C15
      - 285 + 100 + 90 = 475 ps for the west-corner flops, more than the 450 ps
        target, so either those flops miss the target or the estimate is wrong.
@@ -495,8 +496,9 @@ open.
        the tree. The swaps name their runs.
      - Sign-off's electrical check on the fifth routed database: no capacitance
        miss, 542 slew pins at SS, the worst on data nets and on clock gate clones'
-       SE pins. Clock pin slew at TT (the clocks check) and the masters of the
-       clock cells before and after repair were not read. Open.
+       SE pins. The clocks check finds 129 clock pins over 60 ps of slew at TT
+       (worst 115.5 ps). The masters of the clock cells before and after repair
+       were not read. Open.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the

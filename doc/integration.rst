@@ -379,8 +379,8 @@ Known limits
 
 The block is not signed off. Sign-off last judged the fifth routed database (RTL
 929751c, flow of b256335) in groups: routing, placement, grid, macros, power, IR
-drop, DRC and LVS pass, and setup, hold, slew and the skew target miss (Fifth routed
-database). Its clocks check is from the first whole run. The ECO stage stands
+drop, DRC and LVS pass, and setup, hold, slew, the clocks check and the skew target miss (Fifth routed
+database). The ECO stage stands
 beside the flow, so the final database does not contain its edits. Every open item
 of the sign-off stands below with its figure.
 
@@ -394,9 +394,9 @@ slack                    func and bist setup -77.2 ps at SS (395 and 390 endpoin
 electrical               542 pins over the slew limit at SS, 172 at TT and 209 at FF, worst 0.445
                          ns at a repair buffer and 0.406 ns at clock gate clones' SE pins on
                          ``scan_en`` (Fifth routed database)
-clocks                   ``tclk`` drives its four registers with no tree between; 222 clock pins
-                         over 60 ps of slew at TT (worst 73.5 ps); 11 port registers more than
-                         46.9 ps from the mean clock arrival (First sign-off run, not run since)
+clocks                   145 of 3,681 port registers more than 46.9 ps from the mean clock
+                         arrival at SS (worst 68.4 ps); 129 clock pins over 60 ps of slew at TT
+                         (worst 115.5 ps) (Fifth routed database)
 clock_skew               113.3 ps within ``clk`` and 70.8 to 101.4 ps within the shift phases,
                          target under 80 ps (Fifth routed database); phase offsets 2,488.7 to
                          2,506.2 ps pass

@@ -181,8 +181,11 @@ has now missed on three flow attempts, listed in ``signoff/pending``.
 
 DRC passes in 67 minutes on 101 of the die's 504 windows, the sign-off's draw.
 86,340 markers lie in the 16 rules that stock blocks break too, which are not
-judged. Sign-off's clocks check was still running when this record was written,
-so the clocks row in ``signoff/pending`` keeps the first whole run's figures.
+judged. Sign-off's clocks check, which took 95 minutes, passes 31 of its 41
+items, the ``tclk`` tree among them, and misses two kinds: 145 of 3,681 port
+registers lie more than 46.9 ps from the mean clock arrival at SS (the worst, a
+port's new ``bank_request`` copy, 68.4 ps late), and 129 clock pins exceed 60 ps
+of slew at TT (the worst 115.5 ps, at a bank's ``lru_q`` flop).
 
 The ECO stage
 -------------
@@ -223,8 +226,8 @@ No whole ``signoff run`` was made on this database, so the function and logic
 checks on its netlist (gatesim, size, equiv, rtl, structure, crossings), the
 corners, sdc, constrained and exceptions checks, goals with the bench figures and
 the record were not run on it, and ``runs/signoff.csv`` was not renewed. The
-constraint checks ran in CI's early run on its placement. The clocks check had
-not finished, and the ECO stage wrote no database.
+constraint checks ran in CI's early run on its placement. The ECO stage wrote
+no database.
 
 Sixth database, to the global route
 -----------------------------------

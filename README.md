@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The latest database, the fifth, was built whole from a clean clone on the RTL of 929751c (registered stage A grant loop) with the flow of b256335, whose clock trunks keep the default width at twice the spacing, and routed with no marker (Fifth routed database). Sign-off judged it in groups, each with its own output folder: routing, placement, grid, macros, power, DRC, LVS and IR drop pass, and it misses setup at SS in func and bist, hold, slew and the skew target. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. A sixth database carries the macro clock leads of cf46729 to its global route only. The ECO stage aborts in its clock balance on the fifth database, so it stands beside the flow. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest database, the fifth, was built whole from a clean clone on the RTL of 929751c (registered stage A grant loop) with the flow of b256335, whose clock trunks keep the default width at twice the spacing, and routed with no marker (Fifth routed database). Sign-off judged it in groups, each with its own output folder: routing, placement, grid, macros, power, DRC, LVS and IR drop pass, and it misses setup at SS in func and bist, hold, slew, the clocks check (port register skew and clock pin slew) and the skew target. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. A sixth database carries the macro clock leads of cf46729 to its global route only. The ECO stage aborts in its clock balance on the fifth database, so it stands beside the flow. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
