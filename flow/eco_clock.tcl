@@ -288,6 +288,26 @@ foreach pins $delays {
   incr delayed
 }
 
+# A delay buffer can drive two late units, a clock gate and the flops beside
+# it, and is then listed twice; destroyed once, its handle is stale, and the
+# second bypass aborted the ECO stage in dbInst::findITerm. A late gate whose
+# chosen tree net is the output of a bypassed buffer would be moved onto a
+# destroyed net, so it stays where it is.
+set listed [llength $bypasses]
+set bypasses [lsort -unique $bypasses]
+puts "clock balance: [expr { $listed - [llength $bypasses] }] delay buffers listed twice"
+set bypassed_nets [lmap driver $bypasses { [[$driver findITerm Y] getNet] getName }]
+set kept_moves {}
+foreach move $moves {
+  lassign $move pin best
+  if { [$best getName] in $bypassed_nets } {
+    incr unchanged
+  } else {
+    lappend kept_moves $move
+  }
+}
+set moves $kept_moves
+
 foreach driver $bypasses {
   set net [[$driver findITerm Y] getNet]
   set input [[$driver findITerm A] getNet]
