@@ -105,6 +105,18 @@ if { $clock_edit_parasitics eq "global_routing" } {
   estimate_parasitics -global_routing
 }
 
+# The balance below runs on the global routes only. On the fifth routed
+# database's extraction (the ECO stage) it delayed the reset synchronizer a
+# second time, whose fanout then missed setup by 54.8 ps, and took a late
+# clock gate of g_port[6]'s input register off its delay buffer: the placement
+# estimate of the changed net showed it earlier, and once routed its registers
+# were clocked 12.4 ps later than before, which left a hold miss of -40.3 ps
+# that repair had not seen.
+if { $clock_edit_parasitics eq "extracted" } {
+  puts "clock balance: left to the global route stage"
+  return
+}
+
 # CLOCK BALANCE
 # The tree stage balances the leaves on estimated wires, and the routed tree
 # came out with a late tail of delay chains and clock gate clones. A unit is a
