@@ -165,11 +165,11 @@ $(eval $(call back_stage,3_2_chains,scan_stitch.tcl,3_1_global))
 $(eval $(call back_stage,4_1_cts,cts.tcl,3_3_place))
 $(eval $(call back_stage,5_1_grt,global_route.tcl,4_1_cts))
 $(eval $(call back_stage,5_2_route,detail_route.tcl,5_1_grt,$(ROUTE_THREADS)))
-$(eval $(call back_stage,6_final,finish.tcl,5_2_route))
+$(eval $(call back_stage,6_final,finish.tcl,5_3_eco))
 
-# The ECO stage on the routed database stands beside the flow: its detailed
-# route has not yet ended clean, so the final stage still reads 5_2_route. It
-# also sources the clock and port edits.
+# The ECO stage repairs the routed database on its own extraction and routes
+# the changed nets again; the final stage reads its output. It also sources the
+# clock and port edits.
 $(eval $(call back_stage,5_3_eco,eco.tcl,5_2_route,$(ROUTE_THREADS)))
 $(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/clock_procs.tcl)
 
