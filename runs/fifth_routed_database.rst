@@ -204,20 +204,54 @@ pins)::
     stl_vector.h:1130: ... operator[](size_type) ...: Assertion '__n < this->size()' failed.
     Signal 6 received
 
-The session aborts in the first ``insert_buffer`` of the clock balance. Six
+The session aborts in the clock balance. Six
 copies of the stage, cut off after the clock edits and reading the same
-extraction, abort at the same call: with the leaf-driver swaps moved behind the
-balance, with the placement estimate set as the source of changed nets before the
-edits, with the buffers inserted without ``-location``, without the electrical
-report before the edits, without the SDC read again on the extracted parasitics,
-and without the chain heads' CLK to SI arcs enabled again. Three short sessions on the same database,
-which read the extraction (or none), start the incremental global route (or not),
-set the placement source and insert one buffer on a macro clock net, all pass. So
-the cause lies in what the stage does between those and the balance, and is not
-found: the routing layer adjustments ahead of the incremental route, the timing
-reports, or a buffer ahead of flop clock pins. None of the trial changes was kept. The
-stage writes no database, ``make final`` reads the detailed route, and the row
-eco_route in ``signoff/pending`` stands.
+extraction, abort at the same place, and three short sessions that insert one
+buffer each pass. A copy that prints each step before it runs showed the cause:
+the one delay buffer of the balance goes in, and the session aborts in the bypass
+loop that follows. A tree-stage delay buffer that drives a late clock gate and
+late flops beside it is listed for bypass once for each unit, and the second
+bypass calls ``findITerm`` on the buffer that the first one destroyed (the
+assertion). The fix (15ce85e) makes the list unique and drops a gate move onto a
+bypassed buffer's net. On this database 9 buffers were listed twice::
+
+    clock balance: 9 delay buffers listed twice
+    clock balance: 15 delay buffers bypassed, 48 gates moved, 1 units delayed, 1 left
+
+With the fix the stage ran whole on five threads (the cores were shared with the
+sixth database's route), in 7,705 s, 6,835 of them in its detailed route. The
+router redid its first pass over the whole die (44 minutes, 5,252 markers) and
+ended with no marker and no unrouted net in one attempt. The stage's own
+extraction before and after:
+
+=============================== ================ ================
+Figure (ECO's extraction)       Before           After
+=============================== ================ ================
+setup WNS / TNS at SS           -77.2 / -8,421   -54.8 / -2,482
+hold WNS at SS / FF             -27.9 / -13.8    -40.3 / -18.5
+slew violations                 561              173
+cells added / resized           --               231 / 83
+nets routed again               --               325
+router markers / unrouted nets  --               0 / 0
+=============================== ================ ================
+
+Two of the worst paths after it come from the stage's own clock balance. The
+balance found the reset synchronizer early and put a second delay buffer ahead
+of it (the global route stage had put the first), and its fanout then led setup
+at -54.8 ps (-38.2 ps on the routed database before). It took the clock gate of
+``g_port[6]``'s input register off its tree-stage delay buffer; the placement
+estimate of the changed net showed the gate earlier, and once routed its
+registers were clocked 12.4 ps later than before (463.6 to 476.0 ps), so the
+shift path from the replay queue into that register missed hold by -40.3 ps,
+which repair had not seen. The next worst, the data macro write data from
+``c_fill_select`` (-49.9 ps), was there before. 173 slew violations remain, most
+on the clock gate clones' SE pins on ``scan_en`` (the worst 463 ps against 320).
+
+So the balance was taken out of the ECO stage (f7305a9): it runs on the global
+routes only, where the parasitics of a changed net come from its global route.
+With the route clean, the final stage now reads the ECO's output (0803228). The
+ECO'd fifth database, with the balance in it, was judged by sign-off groups in
+folders of their own; see "Sixth routed database" for those figures.
 
 What was not run
 ----------------
@@ -226,8 +260,8 @@ No whole ``signoff run`` was made on this database, so the function and logic
 checks on its netlist (gatesim, size, equiv, rtl, structure, crossings), the
 corners, sdc, constrained and exceptions checks, goals with the bench figures and
 the record were not run on it, and ``runs/signoff.csv`` was not renewed. The
-constraint checks ran in CI's early run on its placement. The ECO stage wrote
-no database.
+constraint checks ran in CI's early run on its placement. The ECO stage's
+first two attempts wrote no database; the third, with the fix, wrote one.
 
 Sixth database, to the global route
 -----------------------------------
