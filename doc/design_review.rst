@@ -475,7 +475,7 @@ open.
      - Medium
      - Fixed in the plan (Clock tree). The tree, global route and ECO stages each make
        their clock edits and then repair design rules, setup and hold, so hold
-       follows the last clock change. The re-balance centres on the median because
+       follows the last clock change; the ECO stage no longer balances (f7305a9). The re-balance centres on the median because
        it also removes delay buffers and moves late gates. ``make check-skew`` holds
        skew on sign-off's extraction under 80 ps.
      - Fifth routed database: 83.9 ps after the tree and 112.6 ps after the

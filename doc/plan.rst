@@ -470,8 +470,12 @@ from the sub-tree roots"), and later flops can only move to earlier tree nets.
   follow the routed clock wires far better than the placement's estimates. This
   balance also takes late units off their delay buffers and moves late gates, so
   it works in both directions about the median, where the first one only raised
-  early units. The ECO stage balances the leaves once more on the routed
-  database, to 30 ps of the median.
+  early units. The ECO stage does not balance again: on the fifth routed
+  database its balance on the extraction delayed the reset synchronizer a
+  second time and took a clock gate off its delay buffer, whose routed clock
+  then came 12.4 ps later rather than earlier, since a changed net there is
+  judged on its placement estimate (Fifth routed database, section The ECO
+  stage).
 - The tree muxes, every buffer and inverter of the trees below them (delay and
   balance buffers included) and the ``tclk`` buffer are held still while data
   paths are repaired. The clock gates and their clones are left free so that
@@ -491,8 +495,9 @@ Each stage makes its clock edits before it repairs the data paths, so hold is
 repaired after the last clock change of the stage. The tree stage builds the clock
 gate clones, the port buffers and the test control trees, the ``tclk`` buffer, the
 tree, the sub-tree and leaf balance and the macro clocks, and then repairs design
-rules, setup and hold. The global route stage and the ECO stage balance first and
-then repair in the same order. In shift each phase runs through its sub-tree with
+rules, setup and hold. The global route stage balances first and then repairs in
+the same order; the ECO stage makes its port and leaf driver edits and then
+repairs. In shift each phase runs through its sub-tree with
 the delay buffers that were balanced for ``clk``, so the phase offsets and the skew
 within each phase are measured in shift mode on that tree.
 

@@ -67,7 +67,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make check-views` | the views against each other: LEF size, pins, layers and sides against the DEF and the GDS, netlist ports against the LEF, the chain order against the netlist's scan connections, and each Liberty arc against flat timing of the netlist at the same corner (within 1% or 2 ps) |
 | `make check-views-bad`, `make check-views-bad-liberty` | the view check on a LEF with one pin on the wrong edge and on a slow model with one setup arc 30 ps too large, passing only when the check fails |
 | `make handoff-sims` | scan shift, MBIST and the four-state reset simulation on the hand-off netlist and chain order |
-| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, the leaves balanced again, slew, setup and hold repair, and the changed nets routed again; it stands beside the flow until it ends clean (on the fifth database it aborts in the clock balance), so `make final` reads the detailed route |
+| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, and the changed nets routed again; `make final` reads its output. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
 The front stages run on eight threads, the back-end stages on six and detailed routing on ten, so runs repeat exactly.
