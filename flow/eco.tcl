@@ -251,9 +251,13 @@ step_done clock_edits
 # extracted parasitics.
 # scan_en and test_mode are freed from case analysis for this step, or repair
 # passes over them.
+# On the fifth routed database the extraction showed 561 pins over the slew
+# limit, repair found 92 nets on its estimates, and 154 of the 173 pins left
+# after the route had been over the limit before, most of them worse. Repair
+# therefore aims 30% under the limit.
 est::set_parasitics_src placement
 free_test_controls
-repair_design
+repair_design -slew_margin 30
 hold_test_controls
 freeze_clock_cells 1
 release_wires
