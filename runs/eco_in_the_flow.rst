@@ -1,0 +1,64 @@
+ECO stage in the flow
+=====================
+
+This record follows the ECO stage from its abort on the fifth routed database
+(see "Fifth routed database", section The ECO stage) into the flow, and the
+sixth database's detailed route. Two databases are judged here:
+
+- the fifth routed database with the ECO stage of 15ce85e (the abort fixed, the
+  clock balance still in the stage), judged by sign-off groups in folders of
+  their own;
+- the sixth database (the fifth's placement, the tree and global route of
+  cf46729), routed, with the ECO stage of fbd2d75 (no balance in the stage, slew
+  repaired 30% under the limit).
+
+Both ran in clones of the repository, the fifth's at b256335 and the sixth's at
+f88063d, whose flow files for the stages up to the detailed route are those of
+their commits. The ECO stage's two files (``flow/eco.tcl`` and
+``flow/eco_clock.tcl``) of the commit named were copied in for that stage alone,
+so that ``make`` did not see its inputs change and rerun the global route. The
+ECO stage and the final stage were run by the commands that ``flow/flow.mk``
+gives, with the same thread counts (five threads for the fifth's ECO, whose
+cores were shared). The copy is why these databases are not ``make`` output of
+one commit: the global route stage sources ``flow/eco_clock.tcl`` too, and its
+three changes since (a unique bypass list, no balance on extracted parasitics,
+the slew margin in ``flow/eco.tcl``) do not change what that stage does, since
+a duplicate bypass there would have aborted it as it aborted the ECO.
+
+Sixth database: detailed route
+------------------------------
+
+The route took 8,232 s on ten threads, the final stage 75 s. Markers after each
+of its nine passes: 44,602, 8,529, 7,351, 418, 36, 12, 9, 9 and 0. The fifth
+took 9,389 s and 17 passes to reach no marker.
+
+The fifth database with the ECO stage
+-------------------------------------
+
+The stage's own extraction and sign-off agree to the tenth of a picosecond on
+setup and hold. Sign-off ran in three groups (timing, layout, decks) on five
+threads in all, beside the sixth database's ECO stage:
+
+================================ ========================= =========================
+Check                            Fifth routed database     Fifth with the ECO stage
+================================ ========================= =========================
+setup func / bist at SS          -77.2 / -77.2 ps          -54.8 / -54.8 ps
+endpoints, TNS (func)            395, -8.42 ns             128, -2.43 ns
+hold at SS / FF                  -27.9 / -13.8 ps          -40.3 / -18.5 ps
+slew pins at SS / TT / FF        542 / 172 / 209           167 / 119 / 131
+IR drop VDD / VSS                1.67% / 1.54%             1.67% / 1.54%
+power (TT, workload)             113.5 mW                  113.6 mW
+routing, placement, grid, macros pass                      pass
+LVS                              pass                      pass
+================================ ========================= =========================
+
+The worst setup path is the reset synchronizer into a bank's ``lru_q`` (delayed a
+second time by the stage's balance), and the worst hold path the shift path from
+``g_port[6]``'s replay queue into its input register, whose gate the balance took
+off a delay buffer. Both are the stage's own doing, and the balance was taken out
+of it (f7305a9). The worst slew pins are the SE pins of the phase 3 clock gate
+and its clones in bank 0's data register, on ``scan_en`` (0.463 ns against 0.32),
+which were over the limit before the stage too and got worse; that is why repair
+now aims 30% under the limit (fbd2d75). The netlist simulations (scan through 32
+chains, MBIST on 12 macros, the four-state reset), ``make handoff`` and
+``make check-views`` pass on this database.
