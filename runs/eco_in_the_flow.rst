@@ -32,6 +32,30 @@ The route took 8,232 s on ten threads, the final stage 75 s. Markers after each
 of its nine passes: 44,602, 8,529, 7,351, 418, 36, 12, 9, 9 and 0. The fifth
 took 9,389 s and 17 passes to reach no marker.
 
+.. image:: img/route_sixth.png
+
+The picture is the final stage's routing picture of the sixth database before
+the ECO stage (``reports/final_routing.png``, half size).
+
+The ECO stage's extraction of the routed database, before any edit, compared
+with the fifth's:
+
+=============================== ================ ================
+Figure (ECO's extraction)       Fifth            Sixth
+=============================== ================ ================
+setup WNS / TNS at SS           -77.2 / -8,421   -69.7 / -2,142
+hold WNS at SS / FF             -27.9 / -13.8    -24.2 / -24.2
+slew violations                 561              619
+=============================== ================ ================
+
+The macro leads took the TNS down by three quarters, and the worst path is now a
+bank's ``rsp_mask`` register into a port's return register, across the block: its
+clock comes 439.8 ps late at the bank and 344.4 ps at the port, so 95 ps of the
+spread between the trees stands against it, and three repair buffers in a row
+carry its select to 256 bits. Next come a port's ``aged`` register into a bank's
+T request register (-48.1 ps, the fifth's worst class). Hold at FF is a miss
+table line into a data macro's write data (-24.2 ps).
+
 The fifth database with the ECO stage
 -------------------------------------
 
