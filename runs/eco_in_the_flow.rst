@@ -74,13 +74,24 @@ IR drop VDD / VSS                1.67% / 1.54%             1.67% / 1.54%
 power (TT, workload)             113.5 mW                  113.6 mW
 routing, placement, grid, macros pass                      pass
 LVS                              pass                      pass
+DRC (101 of 504 windows)         pass                      pass
+skew within clk (own check, SS)  113.3 ps                  105.9 ps
+skew within the shift phases     70.8, 100.8, 98.3, 101.4  61.0, 71.5, 68.8, 101.1
+phase offsets                    2,488.7 to 2,506.2 ps     2,488.8 to 2,505.8 ps
+SLVT share, hold buffers         5.9%, 6.00%               5.9%, 6.10%
 ================================ ========================= =========================
+
+The own checks ran with sign-off's SS parasitics from the timing group
+(``make check-skew check-shares SPEF_DIR=...``).
 
 The worst setup path is the reset synchronizer into a bank's ``lru_q`` (delayed a
 second time by the stage's balance), and the worst hold path the shift path from
 ``g_port[6]``'s replay queue into its input register, whose gate the balance took
 off a delay buffer. Both are the stage's own doing, and the balance was taken out
-of it (f7305a9). The worst slew pins are the SE pins of the phase 3 clock gate
+of it (f7305a9). The same balance took skew within ``clk`` from 113.3 to 105.9 ps
+and brought three of the four shift phases under 80 ps, so taking it out gives
+that back; a balance that leaves alone the units that launch failing paths, and
+judges a bypass on routed parasitics, is not written yet. The worst slew pins are the SE pins of the phase 3 clock gate
 and its clones in bank 0's data register, on ``scan_en`` (0.463 ns against 0.32),
 which were over the limit before the stage too and got worse; that is why repair
 now aims 30% under the limit (fbd2d75). The netlist simulations (scan through 32
