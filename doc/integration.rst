@@ -378,29 +378,29 @@ Known limits
 ============
 
 The block is not signed off. Sign-off last judged the fifth routed database (RTL
-929751c, flow of b256335) in groups: routing, placement, grid, macros, power, IR
-drop, DRC and LVS pass, and setup, hold, slew, the clocks check and the skew target miss (Fifth routed
-database). The ECO stage stands
-beside the flow, so the final database does not contain its edits. Every open item
-of the sign-off stands below with its figure.
+929751c, flow of b256335) with the ECO stage of 15ce85e in groups: routing,
+placement, grid, macros, power, IR drop, DRC and LVS pass, and setup, hold, slew,
+the clocks check and the skew target miss (ECO stage in the flow). The final
+stage now reads the ECO stage's output. Every open item of the sign-off stands
+below with its figure.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -77.2 ps at SS (395 and 390 endpoints, TNS -8.42 ns),
-                         led by the ports' grant registers into the banks' T request registers;
-                         capture and shift met; hold -27.9 ps at SS and -13.8 ps at FF on short
-                         scan shift paths and ``l2_rsp_data`` into the link (Fifth routed database)
-electrical               542 pins over the slew limit at SS, 172 at TT and 209 at FF, worst 0.445
-                         ns at a repair buffer and 0.406 ns at clock gate clones' SE pins on
-                         ``scan_en`` (Fifth routed database)
-clocks                   145 of 3,681 port registers more than 46.9 ps from the mean clock
-                         arrival at SS (worst 68.4 ps); 129 clock pins over 60 ps of slew at TT
-                         (worst 115.5 ps) (Fifth routed database)
-clock_skew               113.3 ps within ``clk`` and 70.8 to 101.4 ps within the shift phases,
-                         target under 80 ps (Fifth routed database); phase offsets 2,488.7 to
-                         2,506.2 ps pass
-eco_route                the ECO stage aborts in the first buffer insertion of its clock balance
-                         on the fifth routed database, so it writes no database (Fifth routed
-                         database)
+slack                    func and bist setup -54.8 ps at SS (131 and 113 endpoints, TNS -2.43 ns),
+                         led by the reset synchronizer (delayed by the ECO's balance, since taken
+                         out) and the L2 link's ``slot_cus`` into the banks; capture and shift met;
+                         hold -40.3 ps at SS and -18.5 ps at FF on short scan shift paths (ECO
+                         stage in the flow)
+electrical               167 pins over the slew limit at SS, 119 at TT and 131 at FF, worst 0.463
+                         ns at clock gate clones' SE pins on ``scan_en`` (ECO stage in the flow)
+clocks                   42 of 3,681 port registers more than 46.9 ps from the mean clock
+                         arrival at SS (worst 63.9 ps); 38 clock pins over 60 ps of slew at TT
+                         (worst 136.9 ps) (ECO stage in the flow)
+clock_skew               105.9 ps within ``clk`` and 61.0 to 101.1 ps within the shift phases,
+                         target under 80 ps; phase offsets 2,488.8 to 2,505.8 ps pass (ECO stage
+                         in the flow)
+eco_route                the ECO stage's route ended with no marker on the fifth database, and
+                         stopped twice on DRT-1231 on the sixth before its third attempt (ECO
+                         stage in the flow)
 ======================== ===========================================================================

@@ -82,7 +82,32 @@ SLVT share, hold buffers         5.9%, 6.00%               5.9%, 6.10%
 ================================ ========================= =========================
 
 The own checks ran with sign-off's SS parasitics from the timing group
-(``make check-skew check-shares SPEF_DIR=...``).
+(``make check-skew check-shares SPEF_DIR=...``); ``make check-ir-shift`` passes
+at 0.63% and 0.54% at 1.25 times, as on the fifth database.
+
+The failing setup endpoints of func at SS, by start and end (sign-off's
+``timing/func/SS/sta.tsv``):
+
+===================================================== =========
+Start and end                                         Endpoints
+===================================================== =========
+reset synchronizer into banks' ``lru_q``, ``d_mask_q``  48
+reset synchronizer into ``cu*_rsp_valid`` outputs      3
+``u_l2_link.slot_cus`` into T request registers        32
+``u_l2_link.slot_cus`` into miss table waiter registers 20
+``u_l2_link.slot_valid`` into queue gates, T request   9
+fill select into a data macro's write data             4 or more
+===================================================== =========
+
+The ports' ``aged`` registers into the T request registers, the fifth's worst
+class (120 endpoints), are gone: the ECO's setup repair took them.
+
+The clocks check passes 35 of its 41 items (31 before the ECO). It misses on port
+register skew at SS in func and bist (42 of 3,681 registers over 46.9 ps from the
+mean, against 145; the worst ``g_port[6]``'s output register, 63.9 ps late) and
+on clock pin slew at TT in four modes (38 pins over 60 ps, against 129; the worst
+136.9 ps at ``g_port[6]``'s ``rsp_wave`` register, on a net that the balance
+changed). TT and FF port skew now pass.
 
 The worst setup path is the reset synchronizer into a bank's ``lru_q`` (delayed a
 second time by the stage's balance), and the worst hold path the shift path from

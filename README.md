@@ -8,28 +8,28 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The latest database, the fifth, was built whole from a clean clone on the RTL of 929751c (registered stage A grant loop) with the flow of b256335, whose clock trunks keep the default width at twice the spacing, and routed with no marker (Fifth routed database). Sign-off judged it in groups, each with its own output folder: routing, placement, grid, macros, power, DRC, LVS and IR drop pass, and it misses setup at SS in func and bist, hold, slew, the clocks check (port register skew and clock pin slew) and the skew target. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. A sixth database carries the macro clock leads of cf46729 to its global route only. The ECO stage aborts in its clock balance on the fifth database, so it stands beside the flow. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest sign-off figures are from the fifth database (RTL 929751c, registered stage A grant loop; flow of b256335, clock trunks at the default width and twice the spacing), routed with no marker, with the ECO stage of 15ce85e on it: the ECO's route ended with no marker, and sign-off judged the result in groups, each with its own output folder. Routing, placement, grid, macros, power, DRC, LVS and IR drop pass; setup at SS in func and bist (-54.8 ps), hold, slew, the clocks check (port register skew and TT clock pin slew) and the skew target miss (ECO stage in the flow). The flow's ECO stage has since dropped its own clock balance, which caused the worst setup and hold paths there, and repairs slew 30% under the limit; a sixth database (macro clock leads of cf46729) is routed with no marker, and its ECO stage had not ended at the time of writing. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -77.2 ps (395 and 390 endpoints, TNS -8.42 ns), capture and shift met, fifth database at 929751c; -102.1 ps on the third. The sixth database reads -24.3 ps at its global route (not sign-off) | Fifth routed database |
-| Hold in every mode at SS and FF | -27.9 ps at SS (6 endpoints) and -13.8 ps at FF (51 endpoints) | Fifth routed database |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -54.8 ps (131 and 113 endpoints, func TNS -2.43 ns), capture and shift met, fifth database with the ECO stage; -77.2 ps before the ECO. The sixth database reads -69.7 ps (TNS -2.14 ns) on the ECO's extraction before its edits (not sign-off) | ECO stage in the flow |
+| Hold in every mode at SS and FF | -40.3 ps at SS (10 endpoints) and -18.5 ps at FF (17), shift paths into SI pins that the ECO's clock balance moved; -27.9 and -13.8 ps before the ECO | ECO stage in the flow |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 929751c; of the four survivors, two are those of Bench and mutants and two are new (one equivalent, one unreached), all listed in their records | Grant loop from registered requests |
 | Coverage: 90% of lines and branches | 100% and 100% (763 lines, 296 branches on 929751c), two exclusions with reasons | Grant loop from registered requests |
 | About 50,000 cells | 55,525 logic cells and 14,934 flops at synthesis of 929751c, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Grant loop from registered requests; Cell count by unit |
-| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.4% routed | `make check-shares`, Fifth routed database |
+| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.5% routed with the ECO stage | `make check-shares`, ECO stage in the flow |
 | Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run; CI's early run |
-| SLVT at most 35% of cells | 5.9% | `make check-shares`, Fifth routed database |
-| Skew under 80 ps within clk and each phase | 113.3 ps within clk; 70.8, 100.8, 98.3 and 101.4 ps within the four shift phases, with sign-off's SS parasitics (101.4 ps within clk on the third database) | `make check-skew`, Fifth routed database |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,488.7 to 2,506.2 ps | `make check-skew`, Fifth routed database |
-| Hold buffers under 8% of cell area | 6.00% (7,252 cells) | `make check-shares`, Fifth routed database |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.67% on VDD and 1.54% on VSS in sign-off (pass, SRAM power estimated); shift 0.63% and 0.54% at 1.25 times (`make check-ir-shift`, pass) | Fifth routed database |
-| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router; sign-off's routing check passes, grid on M8 and M9 | Fifth routed database |
-| DRC and LVS | LVS passes on the fifth database (black-box SRAMs, no device extraction in the kit); DRC passes on it (101 of 504 windows, no marker outside the 16 rules that stock blocks break too) | Fifth routed database |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final and the hand-off netlists | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database |
-| Hand-off views | built from the fifth final database; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | Fifth routed database |
+| SLVT at most 35% of cells | 5.9% | `make check-shares`, ECO stage in the flow |
+| Skew under 80 ps within clk and each phase | 105.9 ps within clk; 61.0, 71.5, 68.8 and 101.1 ps within the four shift phases, with sign-off's SS parasitics, fifth database with the ECO stage's balance (113.3 ps without it) | `make check-skew`, ECO stage in the flow |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,488.8 to 2,505.8 ps | `make check-skew`, ECO stage in the flow |
+| Hold buffers under 8% of cell area | 6.10% (7,390 cells) | `make check-shares`, ECO stage in the flow |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.67% on VDD and 1.54% on VSS in sign-off (pass, SRAM power estimated); shift 0.63% and 0.54% at 1.25 times (`make check-ir-shift`, pass), fifth database with and without the ECO stage | Fifth routed database; ECO stage in the flow |
+| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router, the ECO stage's route too; sign-off's routing check passes, grid on M8 and M9 | ECO stage in the flow |
+| DRC and LVS | LVS passes (black-box SRAMs, no device extraction in the kit) and DRC passes (101 of 504 windows, no marker outside the 16 rules that stock blocks break too) on the fifth database with and without the ECO stage | Fifth routed database; ECO stage in the flow |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist with the ECO stage; the hand-off netlist's runs are from the fifth database without it | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; ECO stage in the flow |
+| Hand-off views | built from the fifth final database with the ECO stage; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | ECO stage in the flow |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
 
