@@ -251,7 +251,7 @@ So the balance was taken out of the ECO stage (f7305a9): it runs on the global
 routes only, where the parasitics of a changed net come from its global route.
 With the route clean, the final stage now reads the ECO's output (0803228). The
 ECO'd fifth database, with the balance in it, was judged by sign-off groups in
-folders of their own; see "Sixth routed database" for those figures.
+folders of their own; see "ECO stage in the flow" for those figures.
 
 What was not run
 ----------------
