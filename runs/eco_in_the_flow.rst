@@ -88,17 +88,17 @@ at 0.63% and 0.54% at 1.25 times, as on the fifth database.
 The failing setup endpoints of func at SS, by start and end (sign-off's
 ``timing/func/SS/sta.tsv``):
 
-====================================================== =========
-Start and end                                          Endpoints
-====================================================== =========
-reset synchronizer into banks' ``lru_q``, ``d_mask_q``   48
-reset synchronizer into ``cu*_rsp_valid`` outputs       3
-``u_l2_link.slot_cus`` into T request registers         32
-``u_l2_link.slot_cus`` into miss table waiter registers 20
-``u_l2_link.slot_cus`` into a queue gate                1
-``u_l2_link.slot_valid`` into queue gates, T request    9
-fill select into data macros' write data                18
-====================================================== =========
+========================================================= =========
+Start and end                                             Endpoints
+========================================================= =========
+reset synchronizer into banks' ``lru_q``, ``d_mask_q``    48
+reset synchronizer into ``cu*_rsp_valid`` outputs         3
+``u_l2_link.slot_cus`` into T request registers           32
+``u_l2_link.slot_cus`` into miss table waiter registers   20
+``u_l2_link.slot_cus`` into a queue gate                  1
+``u_l2_link.slot_valid`` into queue gates, T request      9
+fill select into data macros' write data                  18
+========================================================= =========
 
 The ports' ``aged`` registers into the T request registers, the fifth's worst
 class (120 endpoints), are gone: the ECO's setup repair took them.
