@@ -123,3 +123,31 @@ which were over the limit before the stage too and got worse; that is why repair
 now aims 30% under the limit (fbd2d75). The netlist simulations (scan through 32
 chains, MBIST on 12 macros, the four-state reset), ``make handoff`` and
 ``make check-views`` pass on this database.
+
+The sixth database's ECO stage
+------------------------------
+
+The flow's ECO stage (fbd2d75: no balance, slew 30% under the limit) ran on the
+sixth database on ten threads. Repair found 754 slew violations and put in 926
+buffers on 725 nets; setup repair resized 92 cells and hold repair added 462
+buffers. The incremental global route rerouted 2,480 nets and took 1,328 s, with
+no overflow. It turned off the non-default rule on one clock leaf net to relieve
+congestion (GRT-0273).
+
+The detailed route stopped twice on DRT-1231 (a pin with no access point), on
+nets that the stage had not touched: first 5 minutes into its first pass on the
+SE pin of a T request flop, then in its third pass on the D pin of a miss table
+line. Each time the stage removed that net's wires and started the router again
+from its first pass. The third attempt got past both: markers 22,781, then 777,
+91 and 61, and 59 at 60% of its fifth pass, when it was stopped with the rest of the
+session's runs. So the sixth database has no ECO output, and none of its figures
+here is a sign-off figure.
+
+What was not run
+----------------
+
+No whole ``signoff run`` was made, so ``runs/signoff.csv`` was not renewed. The
+hand-off simulations (``make handoff-sims``) were not run on the ECO'd hand-off
+netlist, only the final netlist's simulations. The sixth database was not judged
+by sign-off, with or without the ECO stage. The ECO stage of fbd2d75 has not
+written a database yet.
