@@ -139,8 +139,8 @@ nets that the stage had not touched: first 5 minutes into its first pass on the
 SE pin of a T request flop, then in its third pass on the D pin of a miss table
 line. Each time the stage removed that net's wires and started the router again
 from its first pass. The third attempt got past both: markers 22,781, then 777,
-91 and 61, and 59 at 60% of its fifth pass, when it was stopped with the rest of the
-session's runs. So the sixth database has no ECO output, and none of its figures
+91 and 61, and 59 at 60% of its fifth pass, when the runs were
+stopped. So the sixth database has no ECO output, and none of its figures
 here is a sign-off figure.
 
 What was not run
