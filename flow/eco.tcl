@@ -271,7 +271,10 @@ step_done repair_design
 if { [design_is_routed] } {
   utl::warn FLW 86 "repair_design changed nothing, so repair_timing estimates on the saved guides"
 }
-repair_timing -setup -repair_tns 0 -max_iterations 300 -skip_buffer_removal
+# The repair aims 15 ps over the target: on the fifth routed database the
+# repair ended at 0 ps on these estimates, and the routed, extracted result
+# read -54.8 ps.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 release_wires
 step_done repair_setup
 
@@ -323,6 +326,11 @@ step_done global_route
 # DRT-1231 on a pin of a net that was not touched: that net loses its wires
 # too, and the router starts again in a fresh session, because a second
 # detailed_route in one session kept 732 markers that it never cleared.
+# On the sixth routed database the two pins that it named (a T request flop's
+# SE and a miss table line's D) had no added, moved or resized cell within
+# 4 um, so the release is widened to every signal net of the named pin's cell
+# (its clock net keeps its wires), and the router may start again up to five
+# times.
 global_connect
 check_supplies
 set route_input $::env(FLOW_DIR)/5_3_eco_grt.odb
@@ -349,7 +357,7 @@ while { 1 } {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
-  if { $pins eq {} || $attempts >= 3 } {
+  if { $pins eq {} || $attempts >= 6 } {
     utl::error FLW 80 "detailed route failed after $attempts attempts: $message"
   }
   foreach {line pin} $pins {
@@ -357,12 +365,18 @@ while { 1 } {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       utl::error FLW 81 "DRT-1231 names $pin, which is no connected cell pin"
     }
-    set net [$iterm getNet]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    foreach cell_pin [[$iterm getInst] getITerms] {
+      set net [$cell_pin getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+           || [[$cell_pin getMTerm] getSigType] eq "CLOCK" } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted [$net getName]
+      puts "wires of [$net getName] removed for $pin"
     }
-    lappend rerouted [$net getName]
-    puts "wires of [$net getName] removed for $pin"
   }
 }
 file delete $route_input
