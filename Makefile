@@ -3,6 +3,9 @@
 CONFIG  := signoff/sastamala_ifu.toml
 THREADS ?= 6
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
+# `make signoff SIGNOFF_FLAGS=--record` writes the whole run's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: test function bench mutants coverage model early signoff
 
@@ -44,7 +47,7 @@ early: $(PLACED_ODB)
 OWN_CHECKS = scan-shift mbist-netlist reset-x check-skew check-shares check-ir-shift
 
 signoff: $(FLOW_DIR)/6_final.odb
-	$(SIGNOFF); status=$$?; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -59,7 +59,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make bench`, `make mutants`, `make coverage` | one function check alone, through `signoff` |
 | `make model` | the Murphi models (outside CI; about ten minutes on four threads) |
 | `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
-| `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks below (hours; outside CI) |
+| `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks below (hours; outside CI); `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make scan-shift`, `make mbist-netlist`, `make reset-x` | the Icarus runs of the final netlist: scan shift through all chains, MBIST, four-state reset |
 | `make check-skew`, `make check-shares`, `make check-ir-shift` | skew and phase offsets, SLVT and hold-buffer shares with utilization, and static drop in shift, on the final database with sign-off's parasitics |
 | `make scan-shift-bad` and the other `-bad` targets | each own check on a damaged input, passing only when the check fails |
