@@ -129,12 +129,18 @@ set before_figures [figures before]
 step_done extract_before
 
 # ROUTING LAYERS
-# The same layers and adjustments as the global route, so that the repaired
-# nets get guides like the others.
+# The same layers as the global route. The adjustments are smaller than the
+# global route's: every other net's guides already fill the routed database's
+# edges, and with the global route's adjustments the sixth routed database's
+# ECO routed 235 nets longer than three times their span (52 before it; a net
+# 88 um across took 336 um), and setup fell from -69.7 to -207.4 ps. On the
+# same edits, these adjustments took the rerouted nets of more than three
+# times their span on the guides from 130 to 101 and the incremental global
+# route from 800 to 96 s.
 set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) -clock M4-$::flow(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.2
-set_global_routing_layer_adjustment M4-$::flow(MAX_ROUTING_LAYER) 0.1
+set_global_routing_layer_adjustment M2 0.1
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4-$::flow(MAX_ROUTING_LAYER) 0.0
 
 # STATE BEFORE REPAIR
 set placed {}
@@ -319,6 +325,39 @@ step_done placement
 
 # INCREMENTAL GLOBAL ROUTE
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+
+# DETOURS AND TIMING ON THE GLOBAL ROUTES
+# Each rerouted net's guide length (the longer side of each guide box) is
+# set against its pins' span, and the design is timed on the global routes'
+# parasitics, so that a detour shows before the detailed route.
+set detours [open $reports/eco_detours.txt w]
+set detoured 0
+foreach name [lsort -unique $rerouted] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set box [$net getTermBBox]
+  set span [expr { ([$box dx] + [$box dy]) / 1000.0 }]
+  set length 0.0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr { $length + max([$box dx], [$box dy]) / 1000.0 }]
+  }
+  puts $detours [format "%s %.1f %.1f" $name $span $length]
+  if { $span > 20.0 && $length > 3.0 * $span } {
+    incr detoured
+  }
+}
+close $detours
+estimate_parasitics -global_routing
+set grt_figures [list "grt_detoured_nets $detoured" \
+  [format "grt_wns_setup_slow_ps %.1f" [sta::worst_slack -scene slow -max]] \
+  [format "grt_tns_setup_slow_ps %.1f" [sta::total_negative_slack -scene slow -max]] \
+  [format "grt_wns_hold_fast_ps %.1f" [sta::worst_slack -scene fast -min]]]
+puts [join $grt_figures \n]
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+  > $reports/eco_grt_setup.rpt
 step_done global_route
 
 # DETAILED ROUTE
@@ -394,6 +433,7 @@ step_done detailed_route
 proc write_summary { lines } {
   set summary [open $::reports/eco_summary.txt w]
   puts $summary [join $::before_figures \n]
+  puts $summary [join $::grt_figures \n]
   puts $summary "cells_added $::added"
   puts $summary "cells_resized $::resized"
   puts $summary "nets_rerouted [llength [lsort -unique $::rerouted]]"
