@@ -143,11 +143,104 @@ from its first pass. The third attempt got past both: markers 22,781, then 777,
 stopped. So the sixth database has no ECO output, and none of its figures
 here is a sign-off figure.
 
+The sixth database's ECO stage, second run
+-----------------------------------------
+
+Two changes went into the stage for this run (c4dec63). Setup repair now aims
+15 ps over the target on every violating endpoint, since on the fifth database
+repair had ended at 0 ps on its estimates and the routed result read -54.8 ps.
+And on DRT-1231 the stage releases every signal net of the cell that owns the
+named pin (its clock net keeps its wires), with up to five restarts, since the
+two pins named in the first run had no changed cell within 4 um. The run was on
+ten threads, on the same sixth database (its ECO stage and final stage from
+c4dec63, the stages before from the commits named at the head of this record).
+
+What the stage did, from its log:
+
+=========================================== =====================================
+Step                                        Result
+=========================================== =====================================
+extraction before any edit                  setup -69.7 ps (TNS -2.14 ns), hold
+                                            -24.2 / -24.2 ps, 619 slew violations
+slew repair                                 754 violations, 926 buffers on 725 nets
+setup repair (+15 ps margin)                276 endpoints, 98 cells resized, 27
+                                            buffers
+hold repair                                 462 buffers
+incremental global route                    2,533 nets, no overflow, 766 s
+detailed route, attempt 1                   DRT-1231 on the SE pin of
+                                            ``g_bank[2]`` T request ``q[42]``,
+                                            5.5 minutes into pass 0 (the pin of
+                                            the first run: the stop repeats)
+detailed route, attempt 2                   the cell's four signal nets released;
+                                            0 markers after 20 passes (23,968,
+                                            1,278, 736, 60, 29, 29, 5, 5, 4, 4, 4,
+                                            3, 3, 1 ... 0) in 1 h 37 min
+whole detailed route step                   7,065 s; 1,415 cells added, 139
+                                            resized, 1,338 nets rerouted
+=========================================== =====================================
+
+So the stage's route now ends with no marker on the sixth database too. But its
+output is worse than its input. On the stage's own extraction after the route:
+
+=============================== ================= =================
+Figure (ECO's extraction)       Before the stage  After the stage
+=============================== ================= =================
+setup WNS at SS                 -69.7 ps          -207.4 ps
+setup TNS, endpoints            -2.14 ns          -28.8 ns, 560
+hold WNS at SS / FF             -24.2 / -24.2 ps  +6.1 / +1.7 ps
+slew violations                 619               371
+=============================== ================= =================
+
+Sign-off groups were started on this output and stopped before they ended, so
+none of these is a sign-off figure. The failing setup endpoints by class, from
+the stage's report after the route:
+
+=============================================================== ========= =========
+Start and end                                                   Endpoints Worst (ps)
+=============================================================== ========= =========
+``u_l2_link.beat_read_q`` into miss buffer lines                80        -207.4
+the same into the miss buffer line gates' enables               many      -119 to -25
+``bist_fail`` from a data macro                                 1         -141.3
+``rsp_mask`` into the ports' return registers                   40        -140.7
+``c_fill_select`` into a data macro's write data                2         -50.9
+=============================================================== ========= =========
+
+The cause is the incremental route's detours. The worst path runs through a new
+slew repair buffer (``wire30834``) whose output net spans 88 um and was routed
+336 um, on global route guides of about 463 um, into ``place16138``, a BUFx2
+whose own net spans 27 um and was routed 104.5 um; that buffer's delay is
+354 ps. Counted over the DEF's routed nets, nets with a span over 20 um routed
+over three times their span rose from 52 before the stage (at most 4.68 times)
+to 235 after it (at most 11.5 times), and those over twice from 715 to 981. The
+global route guides were already this long, so the detours come from the
+incremental global route around wires that the route left in place, not from the
+detailed router.
+
+A probe on the same edits, stopped after the incremental global route, compared
+its layer adjustments: with those of this run (M2 0.25, M3 0.2, M4 to M7 0.1),
+130 of the 439 rerouted nets over 20 um had guides over three times their span
+and the route took 800 s; with M2 0.1, M3 0.05 and M4 to M7 0.0, 101 did, in
+96 s, and ``net16138``'s guides fell from 164 to 43 um. The stage now uses the
+smaller adjustments and, after its incremental global route, writes the detour
+count (``reports/eco_detours.txt``) and setup and hold on the global routes
+(``grt_*`` in ``reports/eco_summary.txt``), so that a bad route can be judged
+before the detailed route (2e430b8). That gain is modest; the likely cure is a
+second repair on global route parasitics of the rerouted nets before the
+detailed route, or a smaller footprint for the slew repair, and neither has been
+written or run.
+
+The final routing picture of the sixth database with this ECO output
+(``reports/final_routing.png`` of its final stage, half size):
+
+.. image:: img/route_sixth_eco.png
+
 What was not run
 ----------------
 
 No whole ``signoff run`` was made, so ``runs/signoff.csv`` was not renewed. The
 hand-off simulations (``make handoff-sims``) were not run on the ECO'd hand-off
 netlist, only the final netlist's simulations. The sixth database was not judged
-by sign-off, with or without the ECO stage. The ECO stage of fbd2d75 has not
-written a database yet.
+by sign-off, with or without the ECO stage. The ECO stage of fbd2d75 wrote no
+database; that of c4dec63 wrote one, judged only by the stage's own extraction.
+The stage of 2e430b8 has run only as the probe above, to its incremental global
+route.

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The latest sign-off figures are from the fifth database (RTL 929751c, registered stage A grant loop; flow of b256335, clock trunks at the default width and twice the spacing), routed with no marker, with the ECO stage of 15ce85e on it: the ECO's route ended with no marker, and sign-off judged the result in groups, each with its own output folder. Routing, placement, grid, macros, power, DRC, LVS and IR drop pass; setup at SS in func and bist (-54.8 ps), hold, slew, the clocks check (port register skew and TT clock pin slew) and the skew target miss (ECO stage in the flow). The flow's ECO stage has since dropped its own clock balance, which caused the worst setup and hold paths there, and repairs slew 30% under the limit; a sixth database (macro clock leads of cf46729) is routed with no marker, and its ECO stage, after two restarts on DRT-1231, was stopped at 59 markers, 60% into its fifth pass, so it has no ECO output yet. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest sign-off figures are from the fifth database (RTL 929751c, registered stage A grant loop; flow of b256335, clock trunks at the default width and twice the spacing), routed with no marker, with the ECO stage of 15ce85e on it: the ECO's route ended with no marker, and sign-off judged the result in groups, each with its own output folder. Routing, placement, grid, macros, power, DRC, LVS and IR drop pass; setup at SS in func and bist (-54.8 ps), hold, slew, the clocks check (port register skew and TT clock pin slew) and the skew target miss (ECO stage in the flow). The flow's ECO stage has since dropped its own clock balance, which caused the worst setup and hold paths there, and repairs slew 30% under the limit; a sixth database (macro clock leads of cf46729) is routed with no marker, and the ECO stage of c4dec63 on it routed to no marker after one DRT-1231 restart, but its incremental route detoured the rerouted nets and setup on its own extraction fell from -69.7 to -207.4 ps, so its output is worse than its input and was not judged by sign-off. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
