@@ -400,7 +400,8 @@ clocks                   42 of 3,681 port registers more than 46.9 ps from the m
 clock_skew               105.9 ps within ``clk`` and 61.0 to 101.1 ps within the shift phases,
                          target under 80 ps; phase offsets 2,488.8 to 2,505.8 ps pass (ECO stage
                          in the flow)
-eco_route                the ECO stage's route ended with no marker on the fifth database, and
-                         stopped twice on DRT-1231 on the sixth before its third attempt (ECO
-                         stage in the flow)
+eco_route                the ECO stage's route ends with no marker on the fifth and the sixth
+                         database, but on the sixth its incremental route detours the rerouted
+                         nets and setup on its own extraction falls from -69.7 to -207.4 ps, so
+                         its output is worse than its input (ECO stage in the flow)
 ======================== ===========================================================================
