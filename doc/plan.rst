@@ -1021,7 +1021,13 @@ share per bump area). Measured figures are added with the runs that make them.
 RTL freeze
 ==========
 
-The RTL was frozen at b154945, the RTL of every run from the first clock tree on.
-Since then an RTL change needs a reason from a report, a review or a failing test,
-written in its commit message, and reruns every stage from synthesis. The outline
+The RTL was frozen at b154945, the RTL of the first clock tree and of the first
+three routed databases. Since then an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message, and reruns every stage
+from synthesis. Three changes were made under that rule: 648c4f1 (the miss
+tables' waiter view registered, for the slot scheduler's path across the block),
+bb433d0 (the fill select registered in stage T and a BIST select per bank, for
+the data macros' write data) and 929751c (the stage A grant loop started from
+registered requests, for the queue gates' enables). The fifth and sixth routed
+databases are of 929751c, the RTL of the current flow. The outline
 (core of 271.3 x 170.6 um, die of 275.6 x 175.0 um) is fixed with it.
