@@ -328,37 +328,145 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 # DETOURS AND TIMING ON THE GLOBAL ROUTES
 # Each rerouted net's guide length (the longer side of each guide box) is
-# set against its pins' span, and the design is timed on the global routes'
-# parasitics, so that a detour shows before the detailed route.
-set detours [open $reports/eco_detours.txt w]
-set detoured 0
-foreach name [lsort -unique $rerouted] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
+# set against its pins' span, so that a detour shows before the detailed
+# route.
+proc count_detours { file } {
+  set detours [open $file w]
+  set detoured 0
+  foreach name [lsort -unique $::rerouted] {
+    set net [$::block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr { ([$box dx] + [$box dy]) / 1000.0 }]
+    set length 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr { $length + max([$box dx], [$box dy]) / 1000.0 }]
+    }
+    puts $detours [format "%s %.1f %.1f" $name $span $length]
+    if { $span > 20.0 && $length > 3.0 * $span } {
+      incr detoured
+    }
+  }
+  close $detours
+  return $detoured
+}
+
+# The rerouted nets are timed on their global routes and every other net on
+# the extraction before the stage. estimate_parasitics -global_routing gives
+# every net its guides' parasitics, so the extracted parasitics of the nets
+# that kept their wires are read again on top, from a copy of the SPEF
+# without the rerouted nets.
+proc time_on_global_routes { prefix } {
+  estimate_parasitics -global_routing
+  set names [open $::env(FLOW_DIR)/5_3_eco_rerouted.txt w]
+  set expected 0
+  foreach name [lsort -unique $::rerouted] {
+    puts $names $name
+    if { [dict exists $::connections $name] } {
+      incr expected
+    }
+  }
+  close $names
+  set kept $::env(FLOW_DIR)/5_3_eco_kept.spef
+  set dropped [exec python3 $::env(PROJECT_DIR)/flow/spef_drop.py \
+    $::env(FLOW_DIR)/5_3_eco_before.spef $::env(FLOW_DIR)/5_3_eco_rerouted.txt $kept]
+  # Every rerouted net that had wires before the stage is in the SPEF.
+  if { $dropped != $expected } {
+    utl::error FLW 87 "the SPEF held $dropped of the $expected rerouted nets that had wires"
+  }
+  read_spef -corner slow $kept
+  read_spef -corner fast $kept
+  file delete $kept
+  utl::teeStringBegin
+  read_sdc $::env(FLOW_SDC)
+  set messages [utl::teeStringEnd]
+  if { [regexp {\[(WARNING|ERROR)} $messages] } {
+    puts $messages
+    utl::error FLW 88 "reading $::env(FLOW_SDC) on the global routes gave warnings or errors"
+  }
+  set lines [list "${prefix}_detoured_nets [count_detours $::reports/eco_${prefix}_detours.txt]" \
+    "${prefix}_rerouted_nets [llength [lsort -unique $::rerouted]]" \
+    [format "${prefix}_wns_setup_slow_ps %.1f" [sta::worst_slack -scene slow -max]] \
+    [format "${prefix}_tns_setup_slow_ps %.1f" [sta::total_negative_slack -scene slow -max]] \
+    [format "${prefix}_wns_hold_slow_ps %.1f" [sta::worst_slack -scene slow -min]] \
+    [format "${prefix}_wns_hold_fast_ps %.1f" [sta::worst_slack -scene fast -min]]]
+  puts [join $lines \n]
+  report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+    > $::reports/eco_${prefix}_setup.rpt
+  report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -endpoint_path_count 1 -digits 1 \
+    > $::reports/eco_${prefix}_hold.rpt
+  return $lines
+}
+set grt_figures [time_on_global_routes grt]
+step_done global_route
+
+# SECOND REPAIR ON THE GLOBAL ROUTES
+# The first repair estimated the nets that it changed from their placement.
+# On the sixth routed database the incremental route then took some of them
+# far round (a slew buffer's net 88 um across on 463 um of guides, through a
+# BUFx2 of 354 ps), and setup after the detailed route fell from -69.7 to
+# -207.4 ps. Setup and hold are therefore repaired again with the rerouted
+# nets on their global routes; the resizer routes what it changes
+# incrementally, and only the cells that it adds or resizes may move.
+set snapshot {}
+foreach inst [$block getInsts] {
+  dict set snapshot [$inst getName] [[$inst getMaster] getName]
+}
+freeze_clock_cells 1
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 20
+foreach pattern $::flow(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells $pattern]
+}
+freeze_clock_cells 0
+set added2 0
+set resized2 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $snapshot $name] } {
+    incr added2
     continue
   }
-  set box [$net getTermBBox]
-  set span [expr { ([$box dx] + [$box dy]) / 1000.0 }]
-  set length 0.0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set length [expr { $length + max([$box dx], [$box dy]) / 1000.0 }]
+  if { [dict get $snapshot $name] ne [[$inst getMaster] getName] } {
+    incr resized2
+    continue
   }
-  puts $detours [format "%s %.1f %.1f" $name $span $length]
-  if { $span > 20.0 && $length > 3.0 * $span } {
-    incr detoured
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-close $detours
-estimate_parasitics -global_routing
-set grt_figures [list "grt_detoured_nets $detoured" \
-  [format "grt_wns_setup_slow_ps %.1f" [sta::worst_slack -scene slow -max]] \
-  [format "grt_tns_setup_slow_ps %.1f" [sta::total_negative_slack -scene slow -max]] \
-  [format "grt_wns_hold_fast_ps %.1f" [sta::worst_slack -scene fast -min]]]
-puts [join $grt_figures \n]
-report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -digits 1 \
-  > $reports/eco_grt_setup.rpt
-step_done global_route
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+release_wires
+global_route -end_incremental -congestion_report_file $reports/eco_congestion2.rpt -verbose
+puts "second repair: $added2 cells added, $resized2 resized"
+incr added $added2
+incr resized $resized2
+lappend grt_figures "second_repair_cells_added $added2" "second_repair_cells_resized $resized2"
+set grt_figures [concat $grt_figures [time_on_global_routes grt2]]
+step_done second_repair
+
+# A run that is to be judged at the global route stops here.
+if { [info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route" } {
+  set summary [open $reports/eco_summary.txt w]
+  puts $summary [join [concat $before_figures $grt_figures] \n]
+  foreach {step seconds} $step_times {
+    puts $summary "time_${step}_s $seconds"
+  }
+  close $summary
+  puts [exec cat $reports/eco_summary.txt]
+  utl::error FLW 89 "ECO_STOP=global_route: stopped before the detailed route, no database written"
+}
 
 # DETAILED ROUTE
 # The router runs in a session of its own on a written copy. It can stop with

@@ -171,7 +171,7 @@ $(eval $(call back_stage,6_final,finish.tcl,5_3_eco))
 # the changed nets again; the final stage reads its output. It also sources the
 # clock and port edits.
 $(eval $(call back_stage,5_3_eco,eco.tcl,5_2_route,$(ROUTE_THREADS)))
-$(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/clock_procs.tcl)
+$(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
 
 # The tree stage and the global route share the clock procedures, and the
 # global route balances the leaves with the ECO stage's clock edits.
@@ -240,3 +240,23 @@ handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $
 	cp $(FLOW_DIR)/3_2_chains.txt $(HANDOFF_DIR)/sastamala_ifu_chains.txt
 	cd $(HANDOFF_DIR) && md5sum sastamala_ifu* > md5sums.txt
 	ls -l $(HANDOFF_DIR)
+
+# The ECO stage times its rerouted nets on their global routes and every other
+# net on a copy of the extraction without the rerouted nets. The copy's script
+# must leave out exactly the named nets of a small SPEF, and fail on one whose
+# last net is cut off.
+SPEF_CASES = $(PROJECT_DIR)/tests/cases/spef_drop
+.PHONY: check-spef-drop
+check-spef-drop:
+	@mkdir -p $(PROJECT_DIR)/build/checks
+	@dropped=$$(python3 $(FLOW_SCRIPTS)/spef_drop.py $(SPEF_CASES)/small.spef $(SPEF_CASES)/drop.txt \
+		$(PROJECT_DIR)/build/checks/spef_drop.spef) || exit 1; \
+	nets=$$(grep '^\*D_NET' $(PROJECT_DIR)/build/checks/spef_drop.spef | awk '{print $$2}' | tr '\n' ' '); \
+	if [ "$$dropped" != 2 ] || [ "$$nets" != "*3 " ]; then \
+		echo "spef_drop left out $$dropped nets and kept $$nets, not 2 and *3"; exit 1; \
+	fi
+	@if python3 $(FLOW_SCRIPTS)/spef_drop.py $(SPEF_CASES)/truncated.spef $(SPEF_CASES)/drop.txt \
+		$(PROJECT_DIR)/build/checks/spef_drop_bad.spef > /dev/null 2>&1; then \
+		echo "spef_drop passed a SPEF whose last net is cut off"; exit 1; \
+	fi
+	@echo "spef_drop left out the two named nets, and failed on the cut-off SPEF, as it must"
