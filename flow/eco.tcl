@@ -409,12 +409,19 @@ step_done global_route
 # far round (a slew buffer's net 88 um across on 463 um of guides, through a
 # BUFx2 of 354 ps), and setup after the detailed route fell from -69.7 to
 # -207.4 ps. Setup and hold are therefore repaired again with the rerouted
-# nets on their global routes; the resizer routes what it changes
-# incrementally, and only the cells that it adds or resizes may move.
+# nets on their global routes; what it changes is routed by a second
+# incremental global route, and only the cells that it adds or resizes may
+# move.
+# The nets that this repair changes are estimated from their placement, as in
+# the first: with the global routes as the source, the resizer stopped on a
+# net whose saved guides reached one of its three pins (RSZ-0074). The
+# parasitics already set, on the global routes and from the SPEF, stay.
 set snapshot {}
 foreach inst [$block getInsts] {
   dict set snapshot [$inst getName] [[$inst getMaster] getName]
 }
+global_route -start_incremental
+est::set_parasitics_src placement
 freeze_clock_cells 1
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
@@ -441,7 +448,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
