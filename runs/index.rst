@@ -40,3 +40,6 @@ named by its title in the last column.
    "Fifth routed database, ECO stage with the abort fixed", "929751c, flow of b256335, ECO of 15ce85e", "GDS", "-54.8 (sign-off)", "-2,433 (sign-off)", "-40.3 (sign-off)", "0", "0 router, routing check pass", "12,362", "Fifth routed database; ECO stage in the flow"
    "Sixth routed database", "929751c, flow of cf46729, ECO of fbd2d75", "GDS before the ECO; ECO route stopped at 59 markers after two DRT-1231 restarts", "-69.7 (ECO extraction)", "-2,142 (ECO extraction)", "-24.2 (ECO extraction)", "0", "0 router", "--", "ECO stage in the flow"
    "Sixth routed database, ECO stage of c4dec63", "929751c, flow of cf46729, ECO of c4dec63", "GDS (ECO route clean after one DRT-1231 restart)", "-207.4 (ECO extraction)", "-28,800 (ECO extraction)", "+1.7 (ECO extraction)", "0", "0 router", "--", "ECO stage in the flow"
+   "Sixth database rebuilt from a clean checkout, tree and global route", "929751c, flow of 2e430b8", "global route", "-24.3", "-100", "-31.8", "0", "--", "--", "Sixth database rebuilt"
+   "Sixth database rebuilt, routed, sign-off groups without the ECO", "929751c, flow of 2e430b8", "GDS (no ECO)", "-62.3 (sign-off)", "-2,075 (sign-off)", "-52.4 (sign-off)", "0", "0 router, routing check pass, DRC not run", "12,256", "Sixth database rebuilt"
+   "Sixth database rebuilt, ECO stage of 989a323", "929751c, flow of 2e430b8, ECO of 989a323", "ECO global route (detailed route stopped on DRT-1231 restart)", "0.0 (ECO global routes)", "0 (ECO global routes)", "-25.3 (ECO global routes)", "0", "--", "--", "Sixth database rebuilt"

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The latest sign-off figures are from the fifth database (RTL 929751c, registered stage A grant loop; flow of b256335, clock trunks at the default width and twice the spacing), routed with no marker, with the ECO stage of 15ce85e on it: the ECO's route ended with no marker, and sign-off judged the result in groups, each with its own output folder. Routing, placement, grid, macros, power, DRC, LVS and IR drop pass; setup at SS in func and bist (-54.8 ps), hold, slew, the clocks check (port register skew and TT clock pin slew) and the skew target miss (ECO stage in the flow). The flow's ECO stage has since dropped its own clock balance, which caused the worst setup and hold paths there, and repairs slew 30% under the limit; a sixth database (macro clock leads of cf46729) is routed with no marker, and the ECO stage of c4dec63 on it routed to no marker after one DRT-1231 restart, but its incremental route detoured the rerouted nets and setup on its own extraction fell from -69.7 to -207.4 ps, so its output is worse than its input and was not judged by sign-off. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest sign-off figures are from the fifth database (RTL 929751c, registered stage A grant loop; flow of b256335, clock trunks at the default width and twice the spacing), routed with no marker, with the ECO stage of 15ce85e on it: the ECO's route ended with no marker, and sign-off judged the result in groups, each with its own output folder. Routing, placement, grid, macros, power, DRC, LVS and IR drop pass; setup at SS in func and bist (-54.8 ps), hold, slew, the clocks check (port register skew and TT clock pin slew) and the skew target miss (ECO stage in the flow). The flow's ECO stage has since dropped its own clock balance, which caused the worst setup and hold paths there, and repairs slew 30% under the limit; a sixth database (macro clock leads of cf46729) is routed with no marker, and the ECO stage of c4dec63 on it routed to no marker after one DRT-1231 restart, but its incremental route detoured the rerouted nets and setup on its own extraction fell from -69.7 to -207.4 ps, so its output is worse than its input and was not judged by sign-off. The sixth database was rebuilt from a clean checkout (its tree and global route repeat exactly, its detailed route does not); sign-off's timing and layout groups on it without the ECO stage give setup -62.3 ps, hold -52.4 ps (capture, `scan_en`), 614 slew pins and 31 of 41 clock items, with layout, routing, grid, power and IR passing, and the ECO stage's two repairs take setup to 0.0 ps on the global routes, while its detailed route has not ended (Sixth database rebuilt). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
