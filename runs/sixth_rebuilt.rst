@@ -88,7 +88,7 @@ So on the global routes the two repairs take setup from -62.3 to 0.0 ps, and
 hold at FF stays at -25.3 ps. The detailed route stopped on DRT-1231 at
 ``g_port[5]`` ``u_return`` ``q[37]`` SI in its second pass (23,202 and 1,410
 markers) and the stage began its second attempt, releasing that cell's nets;
-the run was stopped there, with the session, so this ECO has no output and no
+the run was stopped there so that the work could land, so this ECO has no output and no
 figure after a detailed route. Whether the detailed route keeps the global
 routes' setup is the open question: on the earlier sixth database it did not
 (-207.4 ps, ECO stage in the flow).
