@@ -70,4 +70,4 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, the incremental global route, a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction, and the changed nets routed again; `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its detour count and timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
-The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts a rebuild from a clean checkout repeated every stage up to the global route to the tenth of a picosecond, but not the detailed route, whose markers after each pass differed from the earlier run's (Sixth database rebuilt). CI (`.ci/run` on a clean checkout of 438cd74, with an empty HOME) took 1,142 s on this machine, beside a flow run that held six to eight cores.
+The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts a rebuild from a clean checkout repeated every stage up to the global route to the tenth of a picosecond, but not the detailed route, whose markers after each pass differed from the earlier run's (Sixth database rebuilt). CI (`.ci/run` on a clean checkout of 438cd74, with an empty HOME) took 1,142 s on this machine, beside a flow run that held six to eight cores, and 1,627 s on a clean checkout of 49b6b42 with no other run; what made the second slower was not measured.
