@@ -260,3 +260,17 @@ check-spef-drop:
 		echo "spef_drop passed a SPEF whose last net is cut off"; exit 1; \
 	fi
 	@echo "spef_drop left out the two named nets, and failed on the cut-off SPEF, as it must"
+
+# FAILING ENDPOINTS BY CLASS
+# make classes STAGE=5_1_grt MODE=func [PARASITICS=global_routing]: a
+# diagnosis report, reports/classes_STAGE_MODE.txt, from a saved stage in one
+# mode's constraints; not a check.
+STAGE ?= 5_1_grt
+MODE ?= func
+PARASITICS ?= global_routing
+.PHONY: classes
+classes: $(FLOW_DIR)/$(STAGE).odb $(FLOW_DIR)/settings.tcl
+	INPUT_DB=$< PARASITICS=$(PARASITICS) TAG=$(STAGE)_$(MODE) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) \
+		FLOW_SDC=$(PROJECT_DIR)/constraints/$(MODE).sdc $(BACK_RUN) $(FLOW_SCRIPTS)/classes.tcl \
+		> $(FLOW_LOGS)/classes_$(STAGE)_$(MODE).log 2>&1 || { tail -20 $(FLOW_LOGS)/classes_$(STAGE)_$(MODE).log; exit 1; }
+	head -60 $(FLOW_DIR)/reports/classes_$(STAGE)_$(MODE).txt
