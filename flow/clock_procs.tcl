@@ -193,30 +193,46 @@ proc balance_sub_trees { prefix parasitics tolerance rounds } {
     set means [tree_means]
     set latest [tcl::mathfunc::max {*}$means]
     puts [format "balance round %d: sub-tree means %s ps" $round [lmap mean $means { format %.1f $mean }]]
-    set inserted 0
+    set late {}
     foreach tree {0 1 2 3} mean $means {
-      if { $latest - $mean <= $tolerance } {
-        continue
+      if { $latest - $mean > $tolerance } {
+        lappend late $tree
       }
+    }
+    if { [llength $late] == 0 } {
+      break
+    }
+    # On the global routes the root buffers and the cells that the placer
+    # moves for them are routed by an incremental route around the edit. A
+    # second plain global_route in the session left 1,001 pins without a route
+    # on a rebuilt tree stage (EST-0026), whose estimate put flops up to
+    # 668.8 ps, and the leaf balance then delayed 156 units on those figures.
+    # An estimate from placement before the one from the global routes
+    # empties the estimator's list of edited nets, whose entries otherwise stop
+    # the next clock edit with EST-0104. An estimate that misses a route stops
+    # the stage.
+    if { $parasitics eq "global_routing" } {
+      global_route -start_incremental
+    }
+    foreach tree $late {
       set mux [$::block findInst u_clock_root.u_tree_mux_$tree]
       set root [[$mux findITerm Y] getNet]
       lassign [$mux getLocation] x y
       insert_buffer -net [$root getName] -buffer_cell BUFx12_ASAP7_75t_L \
         -location [list [um $x] [um $y]] \
         -buffer_name u_clock_root.${prefix}_${tree}_$round -net_name clk_${prefix}_${tree}_$round
-      incr inserted
-    }
-    if { $inserted == 0 } {
-      break
     }
     detailed_placement
-    # On the global routes the design is routed again before the next
-    # estimate. Closing and reopening an incremental route here left the
-    # estimator inconsistent, and the next clock edit stopped with EST-0104.
     if { $parasitics eq "global_routing" } {
-      global_route -congestion_iterations 30 -allow_congestion
+      global_route -end_incremental
+      estimate_parasitics -placement
     }
+    utl::teeStringBegin
     estimate_parasitics -$parasitics
+    set messages [utl::teeStringEnd]
+    if { [regexp {EST-0026} $messages] } {
+      utl::error FLW 121 "balance_sub_trees: the estimate after round $round misses routes (EST-0026)"
+    }
   }
 }
 
