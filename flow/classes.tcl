@@ -10,8 +10,10 @@
 # bist load; shift stops in load_timing, whose constraint check finds its SI
 # pins unconstrained.
 #
-# Environment: INPUT_DB, FLOW_SDC, PARASITICS (placement, global_routing, or
-# the path of a SPEF file), TAG (names the report reports/classes_TAG.txt).
+# Environment: INPUT_DB, FLOW_SDC, PARASITICS (placement, or the path of a
+# SPEF file), TAG (names the report reports/classes_TAG.txt). The global
+# routes are not offered: read back from a saved stage, their estimate missed
+# the routes of many nets (EST-0026).
 # From the tree stage on, the SDC counts port delays from the built tree.
 if { ![regexp {^[123]_} [file tail $::env(INPUT_DB)]] } {
   set ::clock_tree_built 1
@@ -24,14 +26,9 @@ load_timing
 set_propagated_clock [all_clocks]
 switch -- $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
-  global_routing {
-    global_route -start_incremental
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-  }
   default {
     if { ![file exists $::env(PARASITICS)] } {
-      utl::error FLW 120 "PARASITICS is neither placement, global_routing nor a file"
+      utl::error FLW 120 "PARASITICS is neither placement nor a file"
     }
     read_spef -corner slow $::env(PARASITICS)
     read_spef -corner fast $::env(PARASITICS)

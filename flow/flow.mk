@@ -262,12 +262,12 @@ check-spef-drop:
 	@echo "spef_drop left out the two named nets, and failed on the cut-off SPEF, as it must"
 
 # FAILING ENDPOINTS BY CLASS
-# make classes STAGE=5_1_grt MODE=func [PARASITICS=global_routing]: a
+# make classes STAGE=5_1_grt MODE=func [PARASITICS=placement]: a
 # diagnosis report, reports/classes_STAGE_MODE.txt, from a saved stage in one
 # mode's constraints; not a check.
 STAGE ?= 5_1_grt
 MODE ?= func
-PARASITICS ?= global_routing
+PARASITICS ?= placement
 .PHONY: classes
 classes: $(FLOW_DIR)/$(STAGE).odb $(FLOW_DIR)/settings.tcl
 	INPUT_DB=$< PARASITICS=$(PARASITICS) TAG=$(STAGE)_$(MODE) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) \

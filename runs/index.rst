@@ -43,3 +43,7 @@ named by its title in the last column.
    "Sixth database rebuilt from a clean checkout, tree and global route", "929751c, flow of 2e430b8", "global route", "-24.3", "-100", "-31.8", "0", "--", "--", "Sixth database rebuilt"
    "Sixth database rebuilt, routed, sign-off groups without the ECO", "929751c, flow of 2e430b8", "GDS (no ECO)", "-62.3 (sign-off)", "-2,075 (sign-off)", "-52.4 (sign-off)", "0", "0 router, routing check pass, DRC not run", "12,256", "Sixth database rebuilt"
    "Sixth database rebuilt, ECO stage of 989a323", "929751c, flow of 2e430b8, ECO of 989a323", "ECO global route (detailed route stopped on DRT-1231 restart)", "0.0 (ECO global routes)", "0 (ECO global routes)", "-25.3 (ECO global routes)", "0", "--", "--", "Sixth database rebuilt"
+   "Tree stage with scan_en free in hold repair", "929751c, flow of ac179a4 with the change", "clock tree (dropped)", "-163.1", "-16,725", "-7.6", "--", "--", "12,386", "Sub-tree balance on the global routes"
+   "Tree stage with scan_en free and CLK to SI disabled", "929751c, flow of ac179a4 with the change", "clock tree (dropped)", "-163.6", "-16,804", "-98.9", "--", "--", "12,048", "Sub-tree balance on the global routes"
+   "Rebuilt from ac179a4, global route", "929751c, flow of ac179a4", "global route (detailed route stopped in its first pass)", "-91.0", "-29,993", "-46.0", "0", "--", "--", "Sub-tree balance on the global routes"
+   "Same tree, sub-tree balance on an incremental route", "929751c, tree of ac179a4, flow of dbb7eb8", "global route", "-48.8", "-1,974", "-34.8", "0", "--", "--", "Sub-tree balance on the global routes"

@@ -1,0 +1,111 @@
+Sub-tree balance on the global routes
+=====================================
+
+The build folder was lost again, so the flow ran from a clean checkout of
+ac179a4 (RTL 929751c). Synthesis, placement and the tree stage gave the sixth
+database's tree figures once more (setup 0.0 / 0.0 ps, hold at FF -7.6 ps, 5,763
+hold cells, skew 111.1 ps on the estimates). The global route stage did not:
+
+================================ ============== ============== ===============
+Global route stage, after repair Sixth (earlier) Rebuilt, ac179a4 Fix, dbb7eb8
+================================ ============== ============== ===============
+setup WNS at SS                  -24.3 ps       -91.0 ps       -48.8 ps
+setup TNS at SS                  -100 ps        -29,993 ps     -1,974 ps
+hold WNS at FF                   -31.8 ps       -46.0 ps       -34.8 ps
+skew within ``clk`` (estimate)   133.5 ps       228.3 ps       191.2 ps
+flop arrivals (estimate)         not recorded   415-643 ps     419-610 ps
+leaf balance: units delayed      not recorded   156            43
+hold buffers in the stage        487            2              452
+overflow                         0              0              0
+================================ ============== ============== ===============
+
+Cause
+-----
+
+The stage measures the sub-tree means on its first global route, and a
+sub-tree more than 20 ps before the latest gets a root buffer. Here sub-tree 2
+was 20.3 ps early (means 464.0, 467.7, 447.4 and 457.4 ps), so the round
+inserted a buffer, legalized it and called ``global_route`` a second time in
+the session. The estimate that followed found no route for 1,001 pins, and the
+leaf balance then read flops up to 668.8 ps and acted on those figures::
+
+    balance round 0: sub-tree means 464.0 467.7 447.4 457.4 ps
+    [WARNING EST-0026] Missing route to pin place21206/A in net _00000_.
+    [WARNING EST-0026] message limit (1000) reached. This message will no longer print.
+    clock balance: 14930 flops from 379.3 to 668.8 ps, median 451.6, window 25 ps
+    clock balance: 153 delay buffers bypassed, 177 gates moved, 156 units delayed, 26 left
+
+A second run of the same stage from the same tree, in another checkout,
+repeated these lines exactly and was stopped after them. Whether the earlier
+sixth database's stage inserted a root buffer is not known, since its log was
+lost with the build folder.
+
+Clearing the route guides before the second ``global_route`` did not help: the
+estimate again missed routes on the first nets of the design. The fix
+(dbb7eb8) routes the root buffers and the cells that the placer moves for them
+by an incremental route around the edit, estimates from placement once to
+empty the estimator's list of edited nets, and stops the stage with FLW-0121
+when the estimate still misses a route. On the same tree the balance then read
+379.2 to 522.9 ps and delayed 43 units. The stop has not yet been seen to fire
+on a bad input.
+
+Skew after repair is still 191.2 ps, 188.4 ps of it within sub-tree 2, whose
+latest flops read 610 ps on the estimate. That tail was not traced.
+
+Classes at the global route
+---------------------------
+
+``make classes`` groups the failing endpoints of a saved stage by start and
+end register, with counts, worst slack and the clock arrivals at both ends. Read
+back from the saved global route stage, neither estimate gave the stage's own
+figures. Rebuilding the global routes' state from the saved guides missed the
+routes of many nets (EST-0026, as in the balance above), so that reading is no
+longer offered and the script stops on it (FLW-0120, seen on a run that asked
+for it). The placement estimate read setup -58.2 ps on 195 endpoints and hold
+-90.0 ps at FF on 2,226, against -48.8 ps and -34.8 ps in the stage, with the
+tag macros' write pins and the crossbars' ``u_return`` into ``u_output`` as the
+largest hold classes. These figures were not used for any decision. The report
+serves on a routed database with its extraction.
+
+Attempts that were dropped
+--------------------------
+
+Capture hold into SE pins and shift hold into SI pins are not repaired by the
+flow, which times the functional mode with ``scan_en`` at 0. Three ways of
+adding them were tried at the tree stage and dropped, and one probe aimed at
+the macro-input hold misses that the ECO stage leaves:
+
+================================== ============================================
+Attempt                            Result at the tree stage
+================================== ============================================
+hold repair with ``scan_en`` free  6,338 hold endpoints, -140.6 ps into SI pins
+(``test_mode`` at 0)               on chain links between sub-trees, which shift
+                                   mode launches and captures on different
+                                   phases; a 147 ps delay cell on
+                                   ``l2_rsp_valid`` left setup at -163.1 ps
+same, with the CLK to SI arcs      2,640 hold endpoints, 14 buffers inserted;
+disabled                           setup -163.6 ps, hold -98.9 ps at FF and
+                                   -141.0 ps at SS
+every mode in one session (the     func setup -360.8 ps and hold -396.2 ps at SS
+timer's modes and scenes)          on a tree that the tree stage reads at 0.0
+                                   and -8.4 ps; the session used the platform's
+                                   clock wire estimate, not the tree stage's
+                                   M5 setting, so the two do not compare, and
+                                   the probe was not taken further
+delay cells on the launch branch   on the global route stage's placement
+of each macro-input hold miss      estimate, 1,024 cells in two passes left 400
+(probe for the ECO stage)          of the misses, since the tag macros' write
+                                   clocks read 133 ps after their launching
+                                   flops at FF there; not put in the flow
+================================== ============================================
+
+With ``scan_en`` free, the clock gates' SE pins are no longer constant, and the
+timer's view of the gated clocks changes with them. The cause of the second
+result was not found. The test-mode hold classes therefore stay with the ECO
+stage and sign-off, and a repair in each test mode's own session is the next
+attempt.
+
+What was not run
+----------------
+
+The detailed route, ECO and sign-off of this stage follow below where they ran.
