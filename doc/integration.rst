@@ -381,8 +381,11 @@ The block is not signed off. Sign-off last judged the fifth routed database (RTL
 929751c, flow of b256335) with the ECO stage of 15ce85e in groups: routing,
 placement, grid, macros, power, IR drop, DRC and LVS pass, and setup, hold, slew,
 the clocks check and the skew target miss (ECO stage in the flow). The final
-stage now reads the ECO stage's output. Every open item of the sign-off stands
-below with its figure.
+stage now reads the ECO stage's output. A later rebuild found the global route
+stage's leaf balance working on an estimate with missing routes, which is
+fixed, and the database built with the fix has not been judged by sign-off
+(Sub-tree balance on the global routes). Every open item of the sign-off
+stands below with its best figure.
 
 ======================== ===========================================================================
 Open item                Figure
