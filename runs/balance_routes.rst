@@ -105,7 +105,19 @@ result was not found. The test-mode hold classes therefore stay with the ECO
 stage and sign-off, and a repair in each test mode's own session is the next
 attempt.
 
+Detailed route of the fixed stage
+---------------------------------
+
+The fixed stage went on to the detailed route on ten threads, first beside the
+diagnosis runs and a CI run. Markers after each pass: 45,857, 8,523, 6,900, 521,
+65, 34, 27, 27, then 1 from the ninth pass on (about 2 hours 25 minutes to the
+seventeenth pass, against 86 minutes for the whole route of the rebuilt sixth
+database). The run was stopped there so that the work could land, so this
+database has no routed figure, no ECO and no sign-off.
+
 What was not run
 ----------------
 
-The detailed route, ECO and sign-off of this stage follow below where they ran.
+The ECO stage, the final stage and sign-off were not run on any database of
+this record. Shift mode's hold classes were not read, and the tail of sub-tree
+2 after the fix was not traced.
