@@ -128,9 +128,31 @@ are listed next.
 
 .. image:: img/route_balance_fix.png
 
+Sign-off's slack group (1,386 s) and layout groups ended before the work
+landed; clocks and the rest of the timing group had not:
+
+================================ ============================ ==================
+Check                            Rebuilt sixth, no ECO         This database, no ECO
+================================ ============================ ==================
+setup func / bist at SS          -62.3 ps, 158 endpoints,      -38.5 ps, 168 and 110
+                                 TNS -2.075 ns                 endpoints, TNS -2.284 ns
+worst setup path                 ``aged`` into T request       tag macro into a miss
+                                                               table place gate ENA
+hold func at SS / TT / FF        -22.6 / -14.3 / -24.2 ps      -19.9 / -12.7 / -30.7 ps
+                                                               (FF: 149 endpoints,
+                                                               ``op_ce_q`` into a data
+                                                               macro's ``ce_in``)
+hold capture at SS               -52.4 ps (``scan_en``)        -19.9 ps (a chain link
+                                                               into an SI pin)
+hold shift at FF                 -17.2 ps (81 endpoints)       -30.8 ps (64 endpoints)
+placement, grid, macros, power,  pass (113.59 mW)              pass (113.64 mW)
+routing, IR
+================================ ============================ ==================
+
 What was not run
 ----------------
 
-The ECO stage was not run on this database, and sign-off only in the groups
-listed above. Shift mode's hold classes were not read, and the tail of sub-tree
+The ECO stage was not run on this database. Sign-off's clocks, electrical,
+parasitics, sdc, constrained and exceptions checks, DRC, LVS, the logic and
+function groups and the own checks were not run to their end on it. Shift mode's hold classes were not read, and the tail of sub-tree
 2 after the fix was not traced.

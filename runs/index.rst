@@ -47,4 +47,4 @@ named by its title in the last column.
    "Tree stage with scan_en free and CLK to SI disabled", "929751c, flow of ac179a4 with the change", "clock tree (dropped)", "-163.6", "-16,804", "-98.9", "--", "--", "12,048", "Sub-tree balance on the global routes"
    "Rebuilt from ac179a4, global route", "929751c, flow of ac179a4", "global route (detailed route stopped in its first pass)", "-91.0", "-29,993", "-46.0", "0", "--", "--", "Sub-tree balance on the global routes"
    "Same tree, sub-tree balance on an incremental route", "929751c, tree of ac179a4, flow of dbb7eb8", "global route", "-48.8", "-1,974", "-34.8", "0", "--", "--", "Sub-tree balance on the global routes"
-   "Same, routed (27 passes), no ECO", "929751c, tree of ac179a4, flow of dbb7eb8", "GDS (no ECO)", "0.0 (route stage extraction)", "0 (route stage extraction)", "-48.3 (route stage extraction)", "0", "0 router", "--", "Sub-tree balance on the global routes"
+   "Same, routed (27 passes), no ECO", "929751c, tree of ac179a4, flow of dbb7eb8", "GDS (no ECO)", "-38.5 (sign-off)", "-2,284 (sign-off)", "-30.7 (sign-off)", "0", "0 router, routing check pass, DRC not run", "12,232", "Sub-tree balance on the global routes"
