@@ -278,15 +278,17 @@ check-spef-drop:
 	@echo "spef_drop left out the two named nets, and failed on the cut-off SPEF, as it must"
 
 # FAILING ENDPOINTS BY CLASS
-# make classes STAGE=5_1_grt MODE=func [PARASITICS=placement]: a
+# make classes STAGE=5_1_grt MODE=func [CLASSES_PARASITICS=placement]: a
 # diagnosis report, reports/classes_STAGE_MODE.txt, from a saved stage in one
-# mode's constraints; not a check.
+# mode's constraints; not a check. The variable has a name of its own: as
+# PARASITICS, its default of placement was also the own physical checks'
+# (checks/phys.mk), which then timed on placement estimates unless told.
 STAGE ?= 5_1_grt
 MODE ?= func
-PARASITICS ?= placement
+CLASSES_PARASITICS ?= placement
 .PHONY: classes
 classes: $(FLOW_DIR)/$(STAGE).odb $(FLOW_DIR)/settings.tcl
-	INPUT_DB=$< PARASITICS=$(PARASITICS) TAG=$(STAGE)_$(MODE) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) \
+	INPUT_DB=$< PARASITICS=$(CLASSES_PARASITICS) TAG=$(STAGE)_$(MODE) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) \
 		FLOW_SDC=$(PROJECT_DIR)/constraints/$(MODE).sdc $(BACK_RUN) $(FLOW_SCRIPTS)/classes.tcl \
 		> $(FLOW_LOGS)/classes_$(STAGE)_$(MODE).log 2>&1 || { tail -20 $(FLOW_LOGS)/classes_$(STAGE)_$(MODE).log; exit 1; }
 	head -60 $(FLOW_DIR)/reports/classes_$(STAGE)_$(MODE).txt

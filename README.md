@@ -69,7 +69,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make handoff-sims` | scan shift, MBIST and the four-state reset simulation on the hand-off netlist and chain order |
 | `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, the incremental global route, a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction, and the changed nets routed again; `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its detour count and timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
 | `make balance-stop-bad` | the global route stage's sub-tree balance on a stage with a root buffer and a second plain global_route, which must stop with FLW-0121; it fails (the stop reads the estimate's EST-0026 messages, which the session had used up to the logger's limit), and stays as a listed miss (ECO stage on the balance fix) |
-| `make classes STAGE=6_final MODE=func PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
+| `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
 The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day; the detailed route did not repeat (Sixth database rebuilt), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout of 438cd74, with an empty HOME) took 1,142 s on this machine, beside a flow run that held six to eight cores, 1,627 s on a clean checkout of 49b6b42 with no other run, 1,483 s on a clean checkout of 5ccecf9 beside a detailed route on ten threads, and 1,124 s in the CI run that landed 51d2d13. The last is under the 20-minute aim and the two before it are over; the flow's path (synthesis about 7.5 minutes, the grid 2 minutes, global placement about 10) is most of it, and what made the 49b6b42 run slower was not measured.
