@@ -377,34 +377,34 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. Sign-off last judged the fifth routed database (RTL
-929751c, flow of b256335) with the ECO stage of 15ce85e in groups: routing,
-placement, grid, macros, power, IR drop, DRC and LVS pass, and setup, hold, slew,
-the clocks check and the skew target miss (ECO stage in the flow). The final
-stage now reads the ECO stage's output. A later rebuild found the global route
-stage's leaf balance working on an estimate with missing routes, which is
-fixed, and the database built with the fix has not been judged by sign-off
-(Sub-tree balance on the global routes). Every open item of the sign-off
-stands below with its best figure.
+The block is not signed off. Sign-off last judged the routed database of the
+balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8)
+with the flow's ECO stage (989a323), in groups: placement, grid, macros,
+routing, power, IR drop, parasitics, DRC, LVS and the logic checks pass; hold
+passes in every mode but capture (one endpoint, -2.0 ps at FF); setup, slew,
+the clocks check and the skew target miss (ECO stage on the balance fix). The
+final stage reads the ECO stage's output. Every open item of the sign-off
+stands below with its latest figure, and the best earlier one where it differs.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -54.8 ps at SS (131 and 113 endpoints, TNS -2.43 ns),
-                         led by the reset synchronizer (delayed by the ECO's balance, since taken
-                         out) and the L2 link's ``slot_cus`` into the banks; capture and shift met;
-                         hold -40.3 ps at SS and -18.5 ps at FF on short scan shift paths (ECO
-                         stage in the flow)
-electrical               167 pins over the slew limit at SS, 119 at TT and 131 at FF, worst 0.463
-                         ns at clock gate clones' SE pins on ``scan_en`` (ECO stage in the flow)
-clocks                   42 of 3,681 port registers more than 46.9 ps from the mean clock
-                         arrival at SS (worst 63.9 ps); 38 clock pins over 60 ps of slew at TT
-                         (worst 136.9 ps) (ECO stage in the flow)
-clock_skew               105.9 ps within ``clk`` and 61.0 to 101.1 ps within the shift phases,
-                         target under 80 ps; phase offsets 2,488.8 to 2,505.8 ps pass (ECO stage
-                         in the flow)
-eco_route                the ECO stage's route ends with no marker on the fifth and the sixth
-                         database, but on the sixth its incremental route detours the rerouted
-                         nets and setup on its own extraction falls from -69.7 to -207.4 ps, so
-                         its output is worse than its input (ECO stage in the flow)
+slack                    func and bist setup -98.4 ps at SS (26 endpoints, TNS -0.62 ns), the two
+                         worst classes through nets that the ECO stage rerouted far round; -38.5
+                         ps (168 endpoints) on the same database without the ECO stage; hold met
+                         in func, shift and bist, capture -2.0 ps at FF at one ``scan_en`` endpoint
+                         (ECO stage on the balance fix)
+electrical               177 pins over the slew limit at SS, 130 at TT and 136 at FF, worst 0.685
+                         ns at SS on a rerouted net (ECO stage on the balance fix)
+clocks                   on the database without the ECO stage: 64 of 3,681 port registers more
+                         than 46.9 ps from the mean at SS (worst 57.8 ps), 127 clock pins over 60
+                         ps of slew at TT (worst 75.1 ps); the tclk tree and 29 other items pass;
+                         not yet judged with the ECO stage (Sub-tree balance on the global routes)
+clock_skew               198.0 ps within ``clk`` and 74.0 to 198.0 ps within the shift phases,
+                         target under 80 ps; phase offsets 2,471.8 to 2,518.6 ps pass (ECO stage on
+                         the balance fix); best so far 105.9 ps (ECO stage in the flow)
+eco_route                the ECO stage's route ends with no marker (one DRT-1231 restart), but its
+                         incremental route takes 107 rerouted nets far round and setup on the
+                         extraction falls from -38.5 to -98.4 ps, while TNS falls from -2.28 to
+                         -0.62 ns and hold closes (ECO stage on the balance fix)
 ======================== ===========================================================================

@@ -149,10 +149,35 @@ placement, grid, macros, power,  pass (113.59 mW)              pass (113.64 mW)
 routing, IR
 ================================ ============================ ==================
 
+The remaining groups on this database without the ECO ended in the next
+session, each with its own output folder (clocks on two jobs took 9,296 s; the
+electrical, parasitics, corners, sdc, constrained and exceptions groups 9,380
+s; DRC 2,955 s):
+
+================================ ===========================================
+Check                            This database, no ECO
+================================ ===========================================
+clocks                           31 of 41 items: 64 of 3,681 port registers
+                                 more than 46.9 ps from the mean at SS (worst
+                                 ``u_l2_link`` beat register q[145], 57.8 ps),
+                                 36 at TT and 16 at FF; 127 clock pins over
+                                 60 ps of slew at TT (worst 75.1 ps at
+                                 ``g_port[5]`` ``return_wave_q[0]``)
+electrical                       13 of 25 items: 534 pins over the slew limit
+                                 at SS, 170 at TT, 245 at FF (worst the SE
+                                 pins of miss table clock gate clones on
+                                 ``scan_en``, 0.388 ns at FF)
+parasitics, corners, sdc,        pass
+constrained, exceptions
+DRC, LVS                         pass
+size, structure, equiv,          pass (frozen: nothing frozen)
+crossings
+================================ ===========================================
+
 What was not run
 ----------------
 
-The ECO stage was not run on this database. Sign-off's clocks, electrical,
-parasitics, sdc, constrained and exceptions checks, DRC, LVS, the logic and
-function groups and the own checks were not run to their end on it. Shift mode's hold classes were not read, and the tail of sub-tree
-2 after the fix was not traced.
+The function group, gatesim, the rtl check and the own checks were not run on
+this database. Shift mode's hold classes were not read, and the tail of
+sub-tree 2 after the fix was not traced. The ECO stage on it has a record of
+its own (ECO stage on the balance fix).

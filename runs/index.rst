@@ -48,3 +48,5 @@ named by its title in the last column.
    "Rebuilt from ac179a4, global route", "929751c, flow of ac179a4", "global route (detailed route stopped in its first pass)", "-91.0", "-29,993", "-46.0", "0", "--", "--", "Sub-tree balance on the global routes"
    "Same tree, sub-tree balance on an incremental route", "929751c, tree of ac179a4, flow of dbb7eb8", "global route", "-48.8", "-1,974", "-34.8", "0", "--", "--", "Sub-tree balance on the global routes"
    "Same, routed (27 passes), no ECO", "929751c, tree of ac179a4, flow of dbb7eb8", "GDS (no ECO)", "-38.5 (sign-off)", "-2,284 (sign-off)", "-30.7 (sign-off)", "0", "0 router, routing check pass, DRC not run", "12,232", "Sub-tree balance on the global routes"
+   "Same, ECO stage of 989a323 and final", "929751c, tree of ac179a4, flow of dbb7eb8, ECO of 989a323", "GDS (ECO route clean after one DRT-1231 restart, 17 passes)", "-98.4 (sign-off)", "-618 (sign-off)", "-2.0 (sign-off, capture at FF; func, shift, bist met)", "0", "0 router, routing check pass, LVS pass", "12,427", "ECO stage on the balance fix"
+   "Sub-tree balance stop on a bad input", "flow of 1c4664d", "global route (probe session)", "--", "--", "--", "--", "--", "--", "ECO stage on the balance fix"

@@ -2,33 +2,33 @@
 
 The Sastamala IFU is the instruction cache that the eight compute units (CUs) of one GPU shader array share. It holds 32 KB in four banks of 8 KB, with 64-byte lines interleaved across the banks at 64 bytes, and returns one 32-byte fetch per bank per cycle. Each bank has 2-way tags with parity in one 64x64 register file and data in two 256x128 single-port macros, so the block carries twelve SRAM macros. Misses to one line are merged in a per-bank miss table, and a credited L2 link carries line requests out and fills and configuration packets back. The block is built in ASAP7 at 1,067 MHz (0.937 ns) and signed off flat as `sastamala_ifu`, in four modes: `func`, `shift`, `capture` and `bist`.
 
-![Routed layout of the fifth database](runs/img/route_fifth.png)
+![Routed layout of the balance fix's database with the ECO stage](runs/img/route_balance_fix_eco.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The latest sign-off figures are from the fifth database (RTL 929751c, registered stage A grant loop; flow of b256335, clock trunks at the default width and twice the spacing), routed with no marker, with the ECO stage of 15ce85e on it: the ECO's route ended with no marker, and sign-off judged the result in groups, each with its own output folder. Routing, placement, grid, macros, power, DRC, LVS and IR drop pass; setup at SS in func and bist (-54.8 ps), hold, slew, the clocks check (port register skew and TT clock pin slew) and the skew target miss (ECO stage in the flow). The flow's ECO stage has since dropped its own clock balance, which caused the worst setup and hold paths there, and repairs slew 30% under the limit; a sixth database (macro clock leads of cf46729) is routed with no marker, and the ECO stage of c4dec63 on it routed to no marker after one DRT-1231 restart, but its incremental route detoured the rerouted nets and setup on its own extraction fell from -69.7 to -207.4 ps, so its output is worse than its input and was not judged by sign-off. The sixth database was rebuilt from a clean checkout (its tree and global route repeat exactly, its detailed route does not); sign-off's timing and layout groups on it without the ECO stage give setup -62.3 ps, hold -52.4 ps (capture, `scan_en`), 614 slew pins and 31 of 41 clock items, with layout, routing, grid, power and IR passing, and the ECO stage's two repairs take setup to 0.0 ps on the global routes, while its detailed route has not ended (Sixth database rebuilt). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323) and the final stage, judged by sign-off groups, each with its own output folder (ECO stage on the balance fix). Placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS and the logic checks pass; hold is met in func, shift and bist at every corner, and misses by 2.0 ps at one capture endpoint at FF; setup at SS in func and bist misses by 98.4 ps at 26 endpoints (TNS -0.62 ns), slew at 177 pins, and the skew target (198.0 ps) and the clocks check miss. The ECO stage's reroutes caused the worst setup paths and slews: the same database without it read setup -38.5 ps at 168 endpoints, with hold misses in every mode (Sub-tree balance on the global routes). The clocks check on it had not ended when this was written, and on the database without the ECO stage it passed 31 of its 41 items (see the run records). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -54.8 ps (131 and 113 endpoints, func TNS -2.43 ns), capture and shift met, fifth database with the ECO stage; -77.2 ps before the ECO. The sixth database reads -69.7 ps (TNS -2.14 ns) on the ECO's extraction before its edits (not sign-off) | ECO stage in the flow |
-| Hold in every mode at SS and FF | -40.3 ps at SS (10 endpoints) and -18.5 ps at FF (17), shift paths into SI pins that the ECO's clock balance moved; -27.9 and -13.8 ps before the ECO | ECO stage in the flow |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -98.4 ps (26 endpoints, TNS -0.618 ns), capture and shift met, on the balance fix's database with the ECO stage; -38.5 ps (168 endpoints, TNS -2.28 ns) without it, the best WNS so far | ECO stage on the balance fix; Sub-tree balance on the global routes |
+| Hold in every mode at SS and FF | met in func, shift and bist at SS, TT and FF (worst +2.1 ps at FF); capture -2.0 ps at FF at one endpoint (`scan_en` into an SE pin), with the ECO stage; -30.7 ps at FF (149 endpoints) without it | ECO stage on the balance fix |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 929751c; of the four survivors, two are those of Bench and mutants and two are new (one equivalent, one unreached), all listed in their records | Grant loop from registered requests |
 | Coverage: 90% of lines and branches | 100% and 100% (763 lines, 296 branches on 929751c), two exclusions with reasons | Grant loop from registered requests |
 | About 50,000 cells | 55,525 logic cells and 14,934 flops at synthesis of 929751c, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Grant loop from registered requests; Cell count by unit |
-| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.5% routed with the ECO stage | `make check-shares`, ECO stage in the flow |
+| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.6% routed with the ECO stage | `make check-shares`, ECO stage on the balance fix |
 | Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run; CI's early run |
-| SLVT at most 35% of cells | 5.9% | `make check-shares`, ECO stage in the flow |
-| Skew under 80 ps within clk and each phase | 105.9 ps within clk; 61.0, 71.5, 68.8 and 101.1 ps within the four shift phases, with sign-off's SS parasitics, fifth database with the ECO stage's balance (113.3 ps without it) | `make check-skew`, ECO stage in the flow |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,488.8 to 2,505.8 ps | `make check-skew`, ECO stage in the flow |
-| Hold buffers under 8% of cell area | 6.10% (7,390 cells) | `make check-shares`, ECO stage in the flow |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.67% on VDD and 1.54% on VSS in sign-off (pass, SRAM power estimated); shift 0.63% and 0.54% at 1.25 times (`make check-ir-shift`, pass), fifth database with and without the ECO stage | Fifth routed database; ECO stage in the flow |
-| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router, the ECO stage's route too; sign-off's routing check passes, grid on M8 and M9 | ECO stage in the flow |
-| DRC and LVS | LVS passes (black-box SRAMs, no device extraction in the kit) and DRC passes (101 of 504 windows, no marker outside the 16 rules that stock blocks break too) on the fifth database with and without the ECO stage | Fifth routed database; ECO stage in the flow |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist with the ECO stage; the hand-off netlist's runs are from the fifth database without it | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; ECO stage in the flow |
+| SLVT at most 35% of cells | 5.9% (4,602 of 77,519 cells) | `make check-shares`, ECO stage on the balance fix |
+| Skew under 80 ps within clk and each phase | 198.0 ps within clk; 91.3, 103.9, 198.0 and 74.0 ps within the four shift phases, with sign-off's SS parasitics, balance fix's database with the ECO stage; the best so far is 105.9 ps (fifth database with an ECO balance, ECO stage in the flow) | `make check-skew`, ECO stage on the balance fix |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,471.8 to 2,518.6 ps | `make check-skew`, ECO stage on the balance fix |
+| Hold buffers under 8% of cell area | 5.49% (6,680 cells) | `make check-shares`, ECO stage on the balance fix |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.65% on VDD and 1.57% on VSS in sign-off (pass, SRAM power estimated); shift 0.58% and 0.53% at 1.25 times (`make check-ir-shift`, pass), balance fix's database with the ECO stage | ECO stage on the balance fix |
+| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router, the ECO stage's route too; sign-off's routing check passes, grid on M8 and M9 | ECO stage on the balance fix |
+| DRC and LVS | LVS passes (black-box SRAMs, no device extraction in the kit) and DRC passes (258 rules) on the balance fix's database with and without the ECO stage, as on the fifth | ECO stage on the balance fix; Sub-tree balance on the global routes |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist of the balance fix's database with the ECO stage; the hand-off netlist's runs are from the fifth database without it | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; ECO stage on the balance fix |
 | Hand-off views | built from the fifth final database with the ECO stage; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | ECO stage in the flow |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
