@@ -416,8 +416,14 @@ open.
      - Open, plan text fixed (Clock tree). The flow sets the lead against the macro's
        own sub-tree only, so against the others it is 40 ps give or take their
        offset (up to 10 ps after the sub-tree balance) and the leaf spread.
-     - Hold at FF on the macro inputs in func and bist by the driving flop's
-       sub-tree, with the lead at FF: not yet run.
+     - Routed database of the balance fix (Sub-tree balance on the global
+       routes; ECO stage on the balance fix): without the ECO stage, hold at FF
+       misses by up to 30.7 ps into a data macro's ``ce_in``, whose clock
+       arrives 53 ps after its launching flop's, behind 44 ps of wire from its
+       leaf buffer at 100 ps of slew; with the ECO stage's hold repair every
+       macro input meets hold at FF (worst endpoint in func +2.1 ps). The misses
+       by the driving flop's sub-tree and the lead at FF were not tabulated.
+       Open.
    * - C14
      - Every flop is brought to about 450 ps, but Port budgets derives the inside
        budget from the period alone. Timed from the ``clk`` pin, outputs would fail by
