@@ -396,10 +396,9 @@ slack                    func and bist setup -98.4 ps at SS (26 endpoints, TNS -
                          (ECO stage on the balance fix)
 electrical               177 pins over the slew limit at SS, 130 at TT and 136 at FF, worst 0.685
                          ns at SS on a rerouted net (ECO stage on the balance fix)
-clocks                   on the database without the ECO stage: 64 of 3,681 port registers more
-                         than 46.9 ps from the mean at SS (worst 57.8 ps), 127 clock pins over 60
-                         ps of slew at TT (worst 75.1 ps); the tclk tree and 29 other items pass;
-                         not yet judged with the ECO stage (Sub-tree balance on the global routes)
+clocks                   64 of 3,681 port registers more than 46.9 ps from the mean at SS (worst
+                         57.7 ps), 36 at TT and 16 at FF; clock pin slew and the tclk tree pass
+                         (35 of 41 items) (ECO stage on the balance fix)
 clock_skew               198.0 ps within ``clk`` and 74.0 to 198.0 ps within the shift phases,
                          target under 80 ps; phase offsets 2,471.8 to 2,518.6 ps pass (ECO stage on
                          the balance fix); best so far 105.9 ps (ECO stage in the flow)

@@ -6,18 +6,18 @@ ac179a4 (RTL 929751c). Synthesis, placement and the tree stage gave the sixth
 database's tree figures once more (setup 0.0 / 0.0 ps, hold at FF -7.6 ps, 5,763
 hold cells, skew 111.1 ps on the estimates). The global route stage did not:
 
-================================ ============== ============== ===============
-Global route stage, after repair Sixth (earlier) Rebuilt, ac179a4 Fix, dbb7eb8
-================================ ============== ============== ===============
-setup WNS at SS                  -24.3 ps       -91.0 ps       -48.8 ps
-setup TNS at SS                  -100 ps        -29,993 ps     -1,974 ps
-hold WNS at FF                   -31.8 ps       -46.0 ps       -34.8 ps
-skew within ``clk`` (estimate)   133.5 ps       228.3 ps       191.2 ps
-flop arrivals (estimate)         not recorded   415-643 ps     419-610 ps
-leaf balance: units delayed      not recorded   156            43
-hold buffers in the stage        487            2              452
-overflow                         0              0              0
-================================ ============== ============== ===============
+================================ ================ ================= ===============
+Global route stage, after repair Sixth (earlier)  Rebuilt, ac179a4  Fix, dbb7eb8
+================================ ================ ================= ===============
+setup WNS at SS                  -24.3 ps         -91.0 ps          -48.8 ps
+setup TNS at SS                  -100 ps          -29,993 ps        -1,974 ps
+hold WNS at FF                   -31.8 ps         -46.0 ps          -34.8 ps
+skew within ``clk`` (estimate)   133.5 ps         228.3 ps          191.2 ps
+flop arrivals (estimate)         not recorded     415-643 ps        419-610 ps
+leaf balance: units delayed      not recorded     156               43
+hold buffers in the stage        487              2                 452
+overflow                         0                0                 0
+================================ ================ ================= ===============
 
 Cause
 -----

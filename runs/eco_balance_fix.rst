@@ -86,8 +86,8 @@ Sign-off groups
 ---------------
 
 Each group ran on the final stage's database of the ECO stage, with its own
-output folder, beside the others (slack 1,345 s; electrical and parasitics
-1,887 s; layout 1,559 s; LVS 383 s; DRC 3,568 s; logic 242 s). The same database without the
+output folder, beside the others (slack 1,345 s; clocks on four jobs 5,152 s;
+electrical and parasitics 1,887 s; layout 1,559 s; LVS 383 s; DRC 3,568 s; logic 242 s). The same database without the
 ECO stage is the right-hand column of the run record "Sub-tree balance on the
 global routes":
 
@@ -106,6 +106,10 @@ worst slew                       0.409 ns at SS (a gate       0.685 ns at SS, th
                                  input), 0.388 ns at FF (SE   of ECO buffer wire30982;
                                  pins of clock gate clones)   0.623 ns at a miss table
                                                               buffer's D at TT
+clocks                           31 of 41: port registers     35 of 41: 64 port registers
+                                 (64 over at SS), clock pin   over 46.9 ps at SS (worst
+                                 slew at TT (127 pins, worst  57.7 ps), 36 at TT, 16 at
+                                 75.1 ps)                     FF; clock pin slew passes
 cells, cell area                 76,068, 12,232.1 um2         77,519, 12,427.3 um2
 power, IR drop VDD / VSS         113.64 mW, 1.64 / 1.55%      113.95 mW, 1.65 / 1.57%
 placement, grid, macros,         pass                         pass
@@ -208,7 +212,7 @@ still holds the first routed database. On the ECO stage's database the
 function group, gatesim, the rtl check, corners, sdc, constrained and
 exceptions, and the project group (rebuilt, levels, goals, faults, record) were
 not run; corners, sdc, constrained and exceptions passed on the database
-without the ECO stage, whose constraints are the same. Sign-off's clocks check on it had not ended when the work landed (its figures on the database without the ECO stage are in the run record "Sub-tree balance on the global routes"). The
+without the ECO stage, whose constraints are the same. The
 hand-off views were not rebuilt from this database. The ECO stage's own log was
 lost: once the stage had ended, a make target of the final stage started it
 again, since a flow file of the work copy had changed its content in between

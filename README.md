@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323) and the final stage, judged by sign-off groups, each with its own output folder (ECO stage on the balance fix). Placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS and the logic checks pass; hold is met in func, shift and bist at every corner, and misses by 2.0 ps at one capture endpoint at FF; setup at SS in func and bist misses by 98.4 ps at 26 endpoints (TNS -0.62 ns), slew at 177 pins, and the skew target (198.0 ps) and the clocks check miss. The ECO stage's reroutes caused the worst setup paths and slews: the same database without it read setup -38.5 ps at 168 endpoints, with hold misses in every mode (Sub-tree balance on the global routes). The clocks check on it had not ended when this was written, and on the database without the ECO stage it passed 31 of its 41 items (see the run records). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323) and the final stage, judged by sign-off groups, each with its own output folder (ECO stage on the balance fix). Placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS and the logic checks pass; hold is met in func, shift and bist at every corner, and misses by 2.0 ps at one capture endpoint at FF; setup at SS in func and bist misses by 98.4 ps at 26 endpoints (TNS -0.62 ns), slew at 177 pins, and the skew target (198.0 ps) and the port registers' skew in the clocks check miss. The ECO stage's reroutes caused the worst setup paths and slews: the same database without it read setup -38.5 ps at 168 endpoints, with hold misses in every mode (Sub-tree balance on the global routes). The clocks check passes 35 of its 41 items: clock pin slew and the tclk tree pass, and 64 port registers lie more than 46.9 ps from the mean arrival at SS. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
