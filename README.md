@@ -72,4 +72,4 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
-The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day; the detailed route did not repeat (Sixth database rebuilt), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout of 438cd74, with an empty HOME) took 1,142 s on this machine, beside a flow run that held six to eight cores, 1,627 s on a clean checkout of 49b6b42 with no other run, 1,483 s on a clean checkout of 5ccecf9 beside a detailed route on ten threads, and 1,124 s in the CI run that landed 51d2d13. The last is under the 20-minute aim and the two before it are over; the flow's path (synthesis about 7.5 minutes, the grid 2 minutes, global placement about 10) is most of it, and what made the 49b6b42 run slower was not measured.
+The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day; the detailed route did not repeat (Sixth database rebuilt), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout of 438cd74, with an empty HOME) took 1,142 s on this machine, beside a flow run that held six to eight cores, 1,627 s on a clean checkout of 49b6b42 with no other run, 1,483 s on a clean checkout of 5ccecf9 beside a detailed route on ten threads, 1,124 s in the CI run that landed 51d2d13, and 1,256 s on a clean checkout of fcfa81e beside sign-off's clocks check on four jobs. The 51d2d13 run is under the 20-minute aim and the others are over; the flow's path (synthesis about 7.5 minutes, the grid 2 minutes, global placement about 10) is most of it, and what made the 49b6b42 run slower was not measured.
