@@ -1,21 +1,17 @@
 # Bad input for the sub-tree balance's stop (FLW-0121).
-# The global route stage stops when the estimate after a root buffer misses a
-# route (EST-0026), so that the leaves are never balanced on such figures.
-# The bad input is the state that the stop was written for: the saved global
-# route stage is routed again in the session (the estimate reads only a route
-# made in the session), a root buffer goes on sub-tree 2 as the balance puts
-# it, and a second plain global_route follows, which on the rebuilt tree stage
-# left 1,001 pins without a route. The balance then runs with a bar of -1 ps,
-# which puts a root buffer on every sub-tree in its one round. The session
-# exits with 0 only if the balance stops with FLW-0121; the make target reads
-# the log.
-# This target fails: in its run the session printed EST-0026 up to the
-# logger's limit of 1,000 messages of one kind before the balance's own
-# estimate, which then printed none, so the stop, which reads that estimate's
-# messages, did not fire. A probe printed the same 1,000 on the first estimate
-# after one global route of the saved stage, so the bad input is not known to
-# be the state of the rebuilt tree stage (run record "ECO stage on the
-# balance fix").
+# The global route stage stops when the balance's edit misses routes
+# (EST-0026), so that the leaves are never balanced on such figures. The bad
+# input runs the stage's sequence (one global route and an estimate from it)
+# and then the balance with a bar of -1 ps, which puts a root buffer on every
+# sub-tree in its one round, with ::balance_plain_route set: the edit is then
+# routed by a second plain global_route, which on a rebuilt tree stage left
+# 1,001 pins without a route. The session exits with 0 only if the balance
+# stops with FLW-0121; the make target reads the log. With PLAIN_ROUTE=0 the
+# balance routes its edit incrementally, as the stage does, and must not stop.
+# An earlier version of this input made the second global route before the
+# balance, so the session had printed EST-0026 up to the logger's limit of
+# 1,000 before the balance's own estimate, and the stop, which then read only
+# that estimate, did not fire (run record "ECO stage on the balance fix").
 source $::env(PROJECT_DIR)/flow/load.tcl
 set_thread_count $::env(FLOW_THREADS)
 set ::clock_tree_built 1
@@ -27,13 +23,9 @@ set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-$::flow(MAX_ROUTING_LAYER) 0.1
 source $::env(PROJECT_DIR)/flow/clock_procs.tcl
 global_route -allow_congestion
-set mux [$block findInst u_clock_root.u_tree_mux_2]
-set root [[$mux findITerm Y] getNet]
-lassign [$mux getLocation] x y
-insert_buffer -net [$root getName] -buffer_cell BUFx12_ASAP7_75t_L \
-  -location [list [um $x] [um $y]] -buffer_name u_clock_root.bad_root_2 -net_name clk_bad_root_2
+estimate_parasitics -global_routing
 detailed_placement
-global_route -allow_congestion
+set ::balance_plain_route [expr { [info exists ::env(PLAIN_ROUTE)] ? $::env(PLAIN_ROUTE) : 1 }]
 if { [catch { balance_sub_trees bad_tree_delay global_routing -1.0 1 } message] } {
   puts "balance stopped: $message"
   if { [regexp {FLW-0121|misses routes} $message] } {

@@ -209,9 +209,16 @@ proc balance_sub_trees { prefix parasitics tolerance rounds } {
     # 668.8 ps, and the leaf balance then delayed 156 units on those figures.
     # An estimate from placement before the one from the global routes
     # empties the estimator's list of edited nets, whose entries otherwise stop
-    # the next clock edit with EST-0104. An estimate that misses a route stops
-    # the stage.
-    if { $parasitics eq "global_routing" } {
+    # the next clock edit with EST-0104. A route or estimate that misses a
+    # route stops the stage. The messages are read from the start of the edit,
+    # since the incremental route can print them too, and the logger's line
+    # for the thousandth one names EST-0026 as well.
+    # ::balance_plain_route is set only by the stop's bad input
+    # (balance_stop_bad.tcl): the edit is then routed by a plain global_route,
+    # the sequence that missed the routes.
+    set plain [expr { [info exists ::balance_plain_route] && $::balance_plain_route }]
+    utl::teeStringBegin
+    if { $parasitics eq "global_routing" && !$plain } {
       global_route -start_incremental
     }
     foreach tree $late {
@@ -224,14 +231,17 @@ proc balance_sub_trees { prefix parasitics tolerance rounds } {
     }
     detailed_placement
     if { $parasitics eq "global_routing" } {
-      global_route -end_incremental
+      if { $plain } {
+        global_route -allow_congestion
+      } else {
+        global_route -end_incremental
+      }
       estimate_parasitics -placement
     }
-    utl::teeStringBegin
     estimate_parasitics -$parasitics
     set messages [utl::teeStringEnd]
     if { [regexp {EST-0026} $messages] } {
-      utl::error FLW 121 "balance_sub_trees: the estimate after round $round misses routes (EST-0026)"
+      utl::error FLW 121 "balance_sub_trees: the edit of round $round misses routes (EST-0026)"
     }
   }
 }

@@ -204,21 +204,30 @@ check-chains: $(FLOW_DIR)/3_2_chains.odb $(FLOW_DIR)/settings.tcl
 		> $(FLOW_LOGS)/check_chains.log 2>&1; status=$$?; \
 		grep -E '^(FAIL|PASS chains|check_floorplan)' $(FLOW_LOGS)/check_chains.log; exit $$status
 
-# The sub-tree balance must stop (FLW-0121) where its global routes miss pins.
-# The bad input is the global route stage with a root buffer and a second
-# plain global_route in the session (flow/balance_stop_bad.tcl). The target
-# fails: the stop did not fire on it, and is listed as not seen to fail.
+# The sub-tree balance must stop (FLW-0121) where its edit misses routes.
+# The bad input is the global route stage's sequence with the balance's edit
+# routed by a second plain global_route (PLAIN_ROUTE=1 in
+# flow/balance_stop_bad.tcl), which must stop; the same balance with the
+# stage's incremental route (PLAIN_ROUTE=0) must not.
+BALANCE_STOP_RUN = PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	FLOW_THREADS=$(BACK_THREADS) INPUT_DB=$(FLOW_DIR)/5_1_grt.odb
 .PHONY: balance-stop-bad
 balance-stop-bad: $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/settings.tcl
 	@mkdir -p $(FLOW_LOGS)
-	@if ! PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(PROJECT_DIR)/constraints/func.sdc \
-		FLOW_THREADS=$(BACK_THREADS) INPUT_DB=$< $(BACK_RUN) $(FLOW_SCRIPTS)/balance_stop_bad.tcl \
+	@if ! $(BALANCE_STOP_RUN) PLAIN_ROUTE=1 $(BACK_RUN) $(FLOW_SCRIPTS)/balance_stop_bad.tcl \
 		> $(FLOW_LOGS)/balance_stop_bad.log 2>&1; then \
 		tail -20 $(FLOW_LOGS)/balance_stop_bad.log; \
-		echo "the balance did not stop on a global route that misses routes"; exit 1; \
+		echo "the balance did not stop on an edit that misses routes"; exit 1; \
 	fi
 	@grep -E 'balance round|balance stopped' $(FLOW_LOGS)/balance_stop_bad.log | tail -4
 	@echo "the balance stopped with FLW-0121, as it must"
+	@$(BALANCE_STOP_RUN) PLAIN_ROUTE=0 $(BACK_RUN) $(FLOW_SCRIPTS)/balance_stop_bad.tcl \
+		> $(FLOW_LOGS)/balance_stop_good.log 2>&1; \
+	if ! grep -q '^balance_sub_trees ended without a stop' $(FLOW_LOGS)/balance_stop_good.log; then \
+		tail -20 $(FLOW_LOGS)/balance_stop_good.log; \
+		echo "the balance stopped on the stage's incremental route"; exit 1; \
+	fi
+	@echo "the balance with the stage's incremental route did not stop, as it must not"
 
 # BUMP FEED POINTS
 # signoff/bumps.toml gives sign-off the bump feed points on the M9 straps. It is
