@@ -379,31 +379,29 @@ Known limits
 
 The block is not signed off. Sign-off last judged the routed database of the
 balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8)
-with the flow's ECO stage (989a323), in groups: placement, grid, macros,
-routing, power, IR drop, parasitics, DRC, LVS and the logic checks pass; hold
-passes in every mode but capture (one endpoint, -2.0 ps at FF); setup, slew,
-the clocks check and the skew target miss (ECO stage on the balance fix). The
-final stage reads the ECO stage's output. Every open item of the sign-off
-stands below with its latest figure, and the best earlier one where it differs.
+with the flow's ECO stage (989a323) and reroute stage (983231c), in groups:
+placement, grid, macros, routing, power, IR drop, parasitics, LVS and the logic
+checks pass; hold passes in every mode; setup, slew and the skew target miss;
+the clocks and DRC groups did not finish on it (Reroute stage on the ECO
+stage). The final stage reads the reroute stage's output. Every open item of the
+sign-off stands below with its latest figure, and the best earlier one where it
+differs.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -98.4 ps at SS (26 endpoints, TNS -0.62 ns), the two
-                         worst classes through nets that the ECO stage rerouted far round; -38.5
-                         ps (168 endpoints) on the same database without the ECO stage; hold met
-                         in func, shift and bist, capture -2.0 ps at FF at one ``scan_en`` endpoint
-                         (ECO stage on the balance fix)
-electrical               177 pins over the slew limit at SS, 130 at TT and 136 at FF, worst 0.685
-                         ns at SS on a rerouted net (ECO stage on the balance fix)
-clocks                   64 of 3,681 port registers more than 46.9 ps from the mean at SS (worst
-                         57.7 ps), 36 at TT and 16 at FF; clock pin slew and the tclk tree pass
-                         (35 of 41 items) (ECO stage on the balance fix)
-clock_skew               198.0 ps within ``clk`` and 74.0 to 198.0 ps within the shift phases,
-                         target under 80 ps; phase offsets 2,471.8 to 2,518.6 ps pass (ECO stage on
-                         the balance fix); best so far 105.9 ps (ECO stage in the flow)
-eco_route                the ECO stage's route ends with no marker (one DRT-1231 restart), but its
-                         incremental route takes 107 rerouted nets far round and setup on the
-                         extraction falls from -38.5 to -98.4 ps, while TNS falls from -2.28 to
-                         -0.62 ns and hold closes (ECO stage on the balance fix)
+slack                    func and bist setup -11.5 ps at SS (5 endpoints, TNS -22.6 ps), all from
+                         the L2 link's slot registers into the miss tables, whose capture register
+                         is clocked 29.6 ps before its launch register; hold met in every mode
+                         (Reroute stage on the ECO stage)
+electrical               84 pins over the slew limit at SS, 79 at TT and 88 at FF, worst 0.452 ns
+                         at SS; clock gate SE pins on ``scan_en`` at 0.431 ns at FF (Reroute stage
+                         on the ECO stage)
+clocks                   not finished on the reroute stage's output; on the ECO stage's output,
+                         whose clock wires it keeps, 64 of 3,681 port registers more than 46.9 ps
+                         from the mean at SS (worst 57.7 ps), 36 at TT and 16 at FF; clock pin slew
+                         and the tclk tree pass (35 of 41 items) (ECO stage on the balance fix)
+clock_skew               197.7 ps within ``clk`` and 73.8 to 197.7 ps within the shift phases,
+                         target under 80 ps; phase offsets pass (Reroute stage on the ECO stage);
+                         best so far 105.9 ps (ECO stage in the flow)
 ======================== ===========================================================================

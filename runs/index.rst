@@ -50,3 +50,6 @@ named by its title in the last column.
    "Same, routed (27 passes), no ECO", "929751c, tree of ac179a4, flow of dbb7eb8", "GDS (no ECO)", "-38.5 (sign-off)", "-2,284 (sign-off)", "-30.7 (sign-off)", "0", "0 router, routing check pass, DRC not run", "12,232", "Sub-tree balance on the global routes"
    "Same, ECO stage of 989a323 and final", "929751c, tree of ac179a4, flow of dbb7eb8, ECO of 989a323", "GDS (ECO route clean after one DRT-1231 restart, 17 passes)", "-98.4 (sign-off)", "-618 (sign-off)", "-2.0 (sign-off, capture at FF; func, shift, bist met)", "0", "0 router, routing check pass, LVS pass", "12,427", "ECO stage on the balance fix"
    "Sub-tree balance stop on a bad input", "flow of 1c4664d", "global route (probe session)", "--", "--", "--", "--", "--", "--", "ECO stage on the balance fix"
+   "Reroute stage stopped at its global route, hold margins 10 and 5", "929751c, tree of ac179a4, flow of dbb7eb8, ECO of 989a323, reroute of 983231c", "reroute global route", "-1.4 (global routes)", "-2.5 (global routes)", "+0.6 (global routes, FF)", "0", "--", "--", "Reroute stage on the ECO stage"
+   "Same, reroute stage to the end and final", "929751c, tree of ac179a4, flow of dbb7eb8, ECO of 989a323, reroute of 983231c", "GDS (reroute route clean in 7 passes)", "-11.5 (sign-off)", "-22.6 (sign-off)", "+3.7 (sign-off, every mode)", "0", "0 router, routing check pass, LVS pass, DRC not finished", "not read", "Reroute stage on the ECO stage"
+   "Sub-tree balance stop, plain and incremental edit", "flow of fa2a71f", "global route (make balance-stop-bad)", "--", "--", "--", "--", "--", "--", "Reroute stage on the ECO stage"

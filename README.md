@@ -2,33 +2,33 @@
 
 The Sastamala IFU is the instruction cache that the eight compute units (CUs) of one GPU shader array share. It holds 32 KB in four banks of 8 KB, with 64-byte lines interleaved across the banks at 64 bytes, and returns one 32-byte fetch per bank per cycle. Each bank has 2-way tags with parity in one 64x64 register file and data in two 256x128 single-port macros, so the block carries twelve SRAM macros. Misses to one line are merged in a per-bank miss table, and a credited L2 link carries line requests out and fills and configuration packets back. The block is built in ASAP7 at 1,067 MHz (0.937 ns) and signed off flat as `sastamala_ifu`, in four modes: `func`, `shift`, `capture` and `bist`.
 
-![Routed layout of the balance fix's database with the ECO stage](runs/img/route_balance_fix_eco.png)
+![Routed layout of the balance fix's database with the ECO and reroute stages](runs/img/route_reroute.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323) and the final stage, judged by sign-off groups, each with its own output folder (ECO stage on the balance fix). Placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS and the logic checks pass; hold is met in func, shift and bist at every corner, and misses by 2.0 ps at one capture endpoint at FF; setup at SS in func and bist misses by 98.4 ps at 26 endpoints (TNS -0.62 ns), slew at 177 pins, and the skew target (198.0 ps) and the port registers' skew in the clocks check miss. The ECO stage's reroutes caused the worst setup paths and slews: the same database without it read setup -38.5 ps at 168 endpoints, with hold misses in every mode (Sub-tree balance on the global routes). The clocks check passes 35 of its 41 items: clock pin slew and the tclk tree pass, and 64 port registers lie more than 46.9 ps from the mean arrival at SS. No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323), its reroute stage (983231c) and the final stage, judged by sign-off groups, each with its own output folder (Reroute stage on the ECO stage). Placement, grid, macros, routing, power, IR drop, parasitics, LVS and the logic checks pass; hold is met in every mode at every corner; setup at SS in func and bist misses by 11.5 ps at 5 endpoints (TNS -22.6 ps), all in the L2 link's slot path into the miss tables; slew misses at 84 pins at SS, and the skew target (197.7 ps) misses. The clocks and DRC groups and the shift drop check did not finish on that database before the machine was shut down, and the database was lost with it; on the ECO stage's output before the reroute stage, DRC passed and the clocks check passed 35 of 41 items (64 port registers more than 46.9 ps from the mean arrival at SS). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -98.4 ps (26 endpoints, TNS -0.618 ns), capture and shift met, on the balance fix's database with the ECO stage; -38.5 ps (168 endpoints, TNS -2.28 ns) without it, the best WNS so far | ECO stage on the balance fix; Sub-tree balance on the global routes |
-| Hold in every mode at SS and FF | met in func, shift and bist at SS, TT and FF (worst +2.1 ps at FF); capture -2.0 ps at FF at one endpoint (`scan_en` into an SE pin), with the ECO stage; -30.7 ps at FF (149 endpoints) without it | ECO stage on the balance fix |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -11.5 ps (5 endpoints, TNS -22.6 ps), capture and shift met, on the balance fix's database with the ECO and reroute stages, the best so far; -98.4 ps (26 endpoints) with the ECO stage alone | Reroute stage on the ECO stage; ECO stage on the balance fix |
+| Hold in every mode at SS and FF | met in every mode at SS, TT and FF (worst +3.7 ps), with the ECO and reroute stages | Reroute stage on the ECO stage |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 929751c; of the four survivors, two are those of Bench and mutants and two are new (one equivalent, one unreached), all listed in their records | Grant loop from registered requests |
 | Coverage: 90% of lines and branches | 100% and 100% (763 lines, 296 branches on 929751c), two exclusions with reasons | Grant loop from registered requests |
 | About 50,000 cells | 55,525 logic cells and 14,934 flops at synthesis of 929751c, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Grant loop from registered requests; Cell count by unit |
-| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.6% routed with the ECO stage | `make check-shares`, ECO stage on the balance fix |
+| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.6% routed with the ECO and reroute stages | `make check-shares`, Reroute stage on the ECO stage |
 | Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run; CI's early run |
-| SLVT at most 35% of cells | 5.9% (4,602 of 77,519 cells) | `make check-shares`, ECO stage on the balance fix |
-| Skew under 80 ps within clk and each phase | 198.0 ps within clk; 91.3, 103.9, 198.0 and 74.0 ps within the four shift phases, with sign-off's SS parasitics, balance fix's database with the ECO stage; the best so far is 105.9 ps (fifth database with an ECO balance, ECO stage in the flow) | `make check-skew`, ECO stage on the balance fix |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,471.8 to 2,518.6 ps | `make check-skew`, ECO stage on the balance fix |
-| Hold buffers under 8% of cell area | 5.49% (6,680 cells) | `make check-shares`, ECO stage on the balance fix |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.65% on VDD and 1.57% on VSS in sign-off (pass, SRAM power estimated); shift 0.58% and 0.53% at 1.25 times (`make check-ir-shift`, pass), balance fix's database with the ECO stage | ECO stage on the balance fix |
-| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router, the ECO stage's route too; sign-off's routing check passes, grid on M8 and M9 | ECO stage on the balance fix |
-| DRC and LVS | LVS passes (black-box SRAMs, no device extraction in the kit) and DRC passes (258 rules) on the balance fix's database with and without the ECO stage, as on the fifth | ECO stage on the balance fix; Sub-tree balance on the global routes |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist of the balance fix's database with the ECO stage; the hand-off netlist's runs are from the fifth database without it | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; ECO stage on the balance fix |
+| SLVT at most 35% of cells | 5.9% of 77,541 cells | `make check-shares`, Reroute stage on the ECO stage |
+| Skew under 80 ps within clk and each phase | 197.7 ps within clk; 91.3, 103.5, 197.7 and 73.8 ps within the four shift phases, with sign-off's SS parasitics, balance fix's database with the ECO and reroute stages; the best so far is 105.9 ps (fifth database with an ECO balance, ECO stage in the flow) | `make check-skew`, Reroute stage on the ECO stage |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | pass (2,507.9 ps from phase 0 to phase 1) on the reroute stage's output; 2,471.8 to 2,518.6 ps on the ECO stage's | `make check-skew`, Reroute stage on the ECO stage; ECO stage on the balance fix |
+| Hold buffers under 8% of cell area | 5.50% (6,695 cells) | `make check-shares`, Reroute stage on the ECO stage |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload: sign-off's ir group passes on the reroute stage's output (SRAM power estimated); shift 0.58% and 0.53% at 1.25 times on the ECO stage's output (`make check-ir-shift`, pass), not finished on the reroute stage's; workload 1.65% on VDD and 1.57% on VSS on the ECO stage's output | Reroute stage on the ECO stage; ECO stage on the balance fix |
+| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router, the ECO and reroute stages' routes too; sign-off's routing check passes, grid on M8 and M9 | Reroute stage on the ECO stage |
+| DRC and LVS | LVS passes (black-box SRAMs, no device extraction in the kit) on the reroute stage's output, where DRC did not finish; DRC passes (258 rules) on the balance fix's database with and without the ECO stage, as on the fifth | Reroute stage on the ECO stage; ECO stage on the balance fix |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist of the balance fix's database with the ECO and reroute stages; the hand-off netlist's runs are from the fifth database | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; Reroute stage on the ECO stage |
 | Hand-off views | built from the fifth final database with the ECO stage; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | ECO stage in the flow |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
@@ -58,7 +58,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make -j2 test` | the test command, which CI runs: the bench, mutants and coverage through `signoff`, synthesis and global placement, `signoff run --early` on the placed database, the floorplan check with its failure on a damaged database, and the ECO stage's SPEF copy script on a small case and a cut-off one (`make check-spef-drop`) |
 | `make bench`, `make mutants`, `make coverage` | one function check alone, through `signoff` |
 | `make model` | the Murphi models (outside CI; about ten minutes on four threads) |
-| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
+| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make reroute`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks below (hours; outside CI); `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make scan-shift`, `make mbist-netlist`, `make reset-x` | the Icarus runs of the final netlist: scan shift through all chains, MBIST, four-state reset |
 | `make check-skew`, `make check-shares`, `make check-ir-shift` | skew and phase offsets, SLVT and hold-buffer shares with utilization, and static drop in shift, on the final database with sign-off's parasitics |
@@ -67,8 +67,9 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make check-views` | the views against each other: LEF size, pins, layers and sides against the DEF and the GDS, netlist ports against the LEF, the chain order against the netlist's scan connections, and each Liberty arc against flat timing of the netlist at the same corner (within 1% or 2 ps) |
 | `make check-views-bad`, `make check-views-bad-liberty` | the view check on a LEF with one pin on the wrong edge and on a slow model with one setup arc 30 ps too large, passing only when the check fails |
 | `make handoff-sims` | scan shift, MBIST and the four-state reset simulation on the hand-off netlist and chain order |
-| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, the incremental global route, a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction, and the changed nets routed again; `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its detour count and timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
-| `make balance-stop-bad` | the global route stage's sub-tree balance on a stage with a root buffer and a second plain global_route, which must stop with FLW-0121; it fails (the stop reads the estimate's EST-0026 messages, which the session had used up to the logger's limit), and stays as a listed miss (ECO stage on the balance fix) |
+| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, the incremental global route, a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction, and the changed nets routed again; `make reroute` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its detour count and timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
+| `make balance-stop-bad` | the global route stage's sub-tree balance with its edit routed by a second plain global_route, which must stop with FLW-0121, and with the stage's incremental route, which must not stop; both pass on the balance fix's global route stage (Reroute stage on the ECO stage) |
+| `make reroute` | the reroute stage after the ECO stage: nets routed at more than three times their span (twice where the driver's setup slack is under 20 ps) lose their wires and take guides from a global route of their own, then slew, setup and hold (with `scan_en` free) are repaired on the extraction, and the changed nets are routed again; `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its timing in `reports/reroute_summary.txt` (Reroute stage on the ECO stage) |
 | `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
