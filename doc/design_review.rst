@@ -9,9 +9,14 @@ review, rows S1 to S4 from a second reading of the fixed plan, and row M1 from t
 pipeline model. The fixes below are in the plan and the interface specification. The
 Murphi models have been run and pass with the fixes (*Model checking of the miss and
 fill protocol*). The bench runs named here pass in ``signoff``'s bench check (Bench and
-mutants; First sign-off run). The netlist simulations (``make scan-shift``, ``make
-reset-x``) and the project's physical checks ran on both routed databases (First
-sign-off run; Bundled grid and the ECO stage).
+mutants; First sign-off run), and again on the RTL of 929751c, where the bench passes
+14 of 14 items and ``make model`` passes (Grant loop from registered requests). The
+netlist simulations (``make scan-shift``, ``make reset-x``) and the project's physical
+checks ran on the first two routed databases (First sign-off run; Bundled grid and the
+ECO stage) and on the fifth (Fifth routed database). Their latest run is on the
+balance fix's database with the ECO and reroute stages (Reroute stage on the ECO
+stage), where ``make check-ir-shift`` has no result because the machine was shut
+down during the run.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +83,11 @@ sign-off run; Bundled grid and the ECO stage).
      - ``+test=test_modes`` (phases with clocks held low across ``scan_en`` changes),
        passes. ``make check-chains`` passes with 32 chains of 459 to 460 flops and
        three crossings, each to phase 0 through a lockup latch (Scan chains in
-       placement order). ``make scan-shift`` (load, capture, unload) passes on all
-       32 chains of both routed databases. Closed.
+       placement order), and with 465 to 466 flops on the chain stage of bb433d0
+       (Fourth routed database). ``make scan-shift`` (load, capture, unload) passes
+       on all 32 chains of the final netlist of the balance fix's database with the
+       ECO and reroute stages (Reroute stage on the ECO stage), as on the earlier
+       routed databases. Closed.
    * - R7
      - ``cuN_req_ready`` stays high an edge after ``rst_n`` falls, and a fetch enters
        logic in reset. At release a beat sent in the first cycle meets a register still
@@ -88,8 +96,10 @@ sign-off run; Bundled grid and the ECO stage).
      - The handshake outputs are gated by the synchronized reset, which asserts at
        once. The L2 partner starts without credits and gets four after the reset.
      - ``+test=reset`` (each reset alone, access in the first cycle after it),
-       passes. ``make reset-x`` on both routed databases finds no control output
-       unknown after either reset. Closed.
+       passes. ``make reset-x`` finds no control output unknown after either reset
+       on the final netlist of the balance fix's database with the ECO and reroute
+       stages (Reroute stage on the ECO stage), as on the earlier routed databases.
+       Closed.
    * - R8
      - An entry open at an invalidate is marked. After the tag clear a miss on its line
        joins it and gets a fill older than the invalidate, while later fetches get the
@@ -107,7 +117,9 @@ sign-off run; Bundled grid and the ECO stage).
        port is timed against its chain's phase.
      - ``+test=test_modes`` (``scan_phase`` counts 0 to 3 after ``trst_n``), passes.
        ``make scan-shift``, which drives and samples each chain from
-       ``scan_phase``, passes on both routed databases. Closed.
+       ``scan_phase``, passes on all 32 chains of the final netlist of the balance
+       fix's database with the ECO and reroute stages (Reroute stage on the ECO
+       stage). Closed.
    * - R10
      - With M6 only in the strips a data macro's power runs through up to 42 um of M5.
        At 1.25 times, 3.75 mW per macro needs 2 to 12 um of M5 per rail over it.
@@ -118,12 +130,16 @@ sign-off run; Bundled grid and the ECO stage).
      - Sign-off's ir check on the first routed database: 12.53% worst drop on VDD
        at the workload's power (TT), at the four tag macros, whose power is drawn
        at their pins, and along the north edge, which the top VDD strap of M8 at
-       y = 125 um feeds from one side (First sign-off run, with the map). With a
-       bundle of three M8 and M9 straps under each bump, edge straps and a denser
-       grid over the tag macros, the workload drop on the next routed database is
-       4.47% on VDD and 3.53% on VSS. In shift, ``make check-ir-shift`` reads
-       0.86% on VDD and 1.03% on VSS at 1.25 times, from 1.65% and 1.48% (Bundled
-       grid and the ECO stage). Open for the workload.
+       y = 125 um feeds from one side (First sign-off run, with the map). The
+       bundled grid brought it to 4.47% on VDD and 3.53% on VSS (Bundled grid and
+       the ECO stage). On the grid of 2a9c3d6 the check passes for the first time on
+       the fifth routed database, at 1.67% on VDD and 1.54% on VSS (Fifth routed
+       database), and reads 1.65% and 1.57% on the balance fix's database with the
+       ECO stage (ECO stage on the balance fix). It passes on that database's
+       reroute stage output too (Reroute stage on the ECO stage). All of these rest
+       on the estimated SRAM power. In shift, ``make check-ir-shift`` reads 0.58%
+       on VDD and 0.53% on VSS at 1.25 times on the ECO stage's output, and it has
+       no result on the reroute stage's output. Closed for the workload.
    * - R11
      - At a cut through the inner banks 1,024 data bits and their controls cross, and
        over the band only M6 is free (984 tracks after adjustment). The crossbar took
@@ -139,7 +155,10 @@ sign-off run; Bundled grid and the ECO stage).
        M4 to M7 (a quarter of M2, a fifth of M3),
        the route of the clock tree of 3c7e819 has no overflow after 7 extra rounds,
        at 29.5% of M6 and 27.8% overall, and none after its repair (First routed
-       database). Closed.
+       database). Every global route since has had no overflow, the reroute
+       stage's included. On the ECO stage's routed database of the balance fix,
+       M6 carries 26.0% of its tracks over the die (Reroute stage on the ECO
+       stage). Closed.
    * - R12
      - 50 ps of hold at each macro input (about 1,260 nets, five buffers each) and
        shift repair came to about 790 um², 9 to 10% of cell area.
@@ -150,10 +169,10 @@ sign-off run; Bundled grid and the ECO stage).
        missing by 61.7 ps (First clock tree). On the first routed database
        ``make check-shares`` reads 7,461 hold buffers, 6.10% of cell area, and the
        shift misses on the CU inputs went once shift timed them against each
-       phase (First sign-off run). On the second, the share is 6.19% (7,580
-       buffers), and hold misses by 88.5 to 98.5 ps at SS in every mode, from
-       ``scan_in[27]`` into its chain's first SI pin (Bundled grid and the ECO
-       stage). The share is met, the hold is not.
+       phase (First sign-off run). On the balance fix's database with the ECO and
+       reroute stages the share is 5.50% (6,695 cells), and hold is met in every
+       mode at SS, TT and FF, worst +3.7 ps (Reroute stage on the ECO stage). Both
+       are met. Closed.
    * - R13
      - 16,500 scan flops at 0.36 um² take 6,000 um² alone, so an average of 0.15 um² a
        cell cannot hold.
@@ -162,10 +181,10 @@ sign-off run; Bundled grid and the ECO stage).
        9,850 um² for 14,723 flops at ``MISS_ENTRIES`` = 2), outline fixed from the
        measured area at RTL freeze.
      - Floorplan check: 47.6% at the floorplan with the scan flops, 50.1% placed
-       (First placement of the full RTL). ``make check-shares`` on the first
-       routed database: 48.1% at the floorplan and 53.7% routed, with 12,491 um²
-       of cells (First sign-off run), and 53.8% routed on the second (Bundled grid
-       and the ECO stage). Closed.
+       (First placement of the full RTL). ``make check-shares`` on the balance
+       fix's database reads 48.2% at the floorplan (ECO stage on the balance fix)
+       and 53.6% routed with the ECO and reroute stages (Reroute stage on the ECO
+       stage). Closed.
    * - S1
      - The IFU leaves reset at cycle 10 and sends its four start-up credits in cycles 11
        to 14. An L2 partner that leaves at cycle 12 misses some, and at cycle 15 or later
@@ -193,13 +212,12 @@ sign-off run; Bundled grid and the ECO stage).
        tree synthesis holds the largest phase of each bump area to at most 44% of
        its flops, a bar that the plan sets from the measured shift drop (IR
        budget).
-     - The floorplan check in CI holds the largest phase of each bump area to 44%
-       and passes on the placement of bb433d0, whose worst 50 um bump area holds
-       33.8% of its 816 flops on phase 3 (it failed the earlier bar of 33%). Its
-       damaged-database run stacks 600 flops of phase 0 in one area and fails
-       (59.0%). ``make check-ir-shift`` reads 1.65% on VDD and 1.48% on VSS at
-       1.25 times (First sign-off run), and 0.86% and 1.03% with the bundled grid
-       (Bundled grid and the ECO stage), against 3%. Closed.
+     - The floorplan check in CI holds the largest phase of each bump area to 44%,
+       a bar that the plan sets (IR budget). No run record gives its figures.
+       ``make check-ir-shift`` reads 1.65% on VDD and 1.48% on VSS at 1.25 times
+       on the first routed database (First sign-off run), and 0.58% and 0.53% on
+       the balance fix's database with the ECO stage (ECO stage on the balance
+       fix), against 3%. It has no result on the reroute stage's output. Closed.
    * - S4
      - MBIST is started in mid-traffic. A hit in C as the BIST select rises returns a
        march pattern, and a fill split by the select leaves a valid tag over half a
@@ -234,8 +252,13 @@ On the RTL of 648c4f1 these runs pass: ``make model`` (all eight runs),
 ``make -C model mutants`` (13 of 13 fail as expected), the bench (14 of 14,
 ``hits_per_cycle`` 4.000, hit latency 7), the sign-off mutants (28 of 30, the two
 survivors of Bench and mutants) and coverage (738 of 738 lines, 276 of 276
-branches). No physical run of 648c4f1 has finished, so every case that needs one is
-open.
+branches). The later RTL of bb433d0 and 929751c keeps the view. On 929751c the bench
+passes 14 of 14 items (``hits_per_cycle`` 4.0, hit latency 7), the sign-off mutants
+catch 27 of 30, coverage reaches 763 of 763 lines and 296 of 296 branches, and
+``make model`` passes (Grant loop from registered requests). No database of 648c4f1
+was routed. The cases that need a routed database are judged on those of 929751c,
+the latest being the balance fix's database with the ECO and reroute stages
+(Reroute stage on the ECO stage).
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +350,8 @@ open.
      - Open in part. No hit path changed. ``MISS_ENTRIES`` rests on the cell count,
        which the view raises by 151 flops (Cell count by unit).
      - ``+test=workload`` on 648c4f1 gives ``hits_per_cycle`` 4.000 and a hit
-       latency of 7, and passes. Leftover slots, guard-withheld cycles, entry
+       latency of 7, and passes, as it does on 929751c (Grant loop from registered
+       requests). Leftover slots, guard-withheld cycles, entry
        lifetime and the time to serve eight waiters of one CU on one line are not
        reported. Open.
    * - C7
@@ -340,7 +364,13 @@ open.
        both ends (miss table b on (b + 2) mod 4, the L2 link on 0). The scheduler is
        part of ``ifu_l2_link``, and the flow gives it no region of its own, so its
        place and both budget rows are still to be set.
-     - STA at SS with 5% OCV on a routed database of 648c4f1: not yet run.
+     - Sign-off's setup at SS with 5% OCV on the balance fix's database with the
+       ECO and reroute stages (RTL 929751c, which holds the view) misses at 5
+       endpoints only, all from the slot registers into the miss tables' waiter
+       registers (worst -11.5 ps, TNS -22.6 ps). On the worst the capture register
+       is clocked 29.6 ps before its launch register. The view registers into the
+       slot register and the slots into stage A are not among the misses (Reroute
+       stage on the ECO stage). Open for the place and the two budget rows.
    * - C8
      - The plan did not say whether the announced CU set checks response credits
        live or through the view, or how a grant in the cycle before and the slot are
@@ -363,9 +393,10 @@ open.
        ``view_ready_q`` clear while ``rst_sync_n`` is low, like the entries, the
        waiter flags and the slot registers.
      - ``+test=reset`` (``rst_n`` with fills under way, an access in the first cycle
-       after it) passes on 648c4f1, but does not check that leftovers were pending.
-       ``make reset-x`` passes on the stitched netlist of bb433d0, which holds the
-       view (Fourth routed database). Open for the pending leftovers.
+       after it) passes on 648c4f1 and 929751c, but does not check that leftovers
+       were pending. ``make reset-x`` passes on the final netlist of 929751c on the
+       balance fix's database with the ECO and reroute stages (Reroute stage on the
+       ECO stage). Open for the pending leftovers.
    * - C10
      - The plan did not say whether the model table and mutants come from the model
        with the registered view, or that the leftover-ready flags are one edge old
@@ -389,7 +420,9 @@ open.
      - Answered. Size and area takes 55,827 logic cells and 14,875 flops from a
        synthesis at dc38aaf, which holds the view. The model table comes from
        648c4f1, and the interface specification states no slot timing.
-     - Cell count by unit, ``make model`` on 648c4f1. Closed.
+     - Cell count by unit, ``make model`` on 648c4f1. The latest synthesis, of
+       929751c, gives 55,525 logic cells and 14,934 flops (Grant loop from
+       registered requests). Closed.
    * - C12
      - The leaf balance delays early units to 20 ps of the upper quartile, and after
        the global route to 25 ps of the median, and the plan gave the macro clock
@@ -405,25 +438,30 @@ open.
        stage.
      - Sixth database (Fifth routed database): leads of +19 to +59 ps at the tree
        stage and +29 to +44 ps at the global route, from -28 to +22 ps on the fifth.
-       The lead on extraction at SS and FF and hold at FF on the macro inputs: not
-       yet run, since the sixth database has not been routed. Open.
+       No record gives the leads on the extraction of a routed database. Hold at FF
+       on the balance fix's routed database without the ECO stage misses by up to
+       30.7 ps, worst from ``op_ce_q`` into a data macro's ``ce_in`` (Sub-tree
+       balance on the global routes). With the ECO and reroute stages hold is met
+       in every mode at SS, TT and FF, and no macro path is among the setup misses
+       (Reroute stage on the ECO stage). Open for the lead on extraction.
    * - C13
      - The registers that drive a macro put bit i on sub-tree i mod 4, so for three
        quarters of the inputs the lead depends on the sub-tree offset and the leaf
        spread, and it shrinks at FF. Below about 18 ps, less OCV, the inputs fail
        their 58 ps of hold.
      - High
-     - Open, plan text fixed (Clock tree). The flow sets the lead against the macro's
+     - Plan text fixed (Clock tree). The flow sets the lead against the macro's
        own sub-tree only, so against the others it is 40 ps give or take their
-       offset (up to 10 ps after the sub-tree balance) and the leaf spread.
-     - Routed database of the balance fix (Sub-tree balance on the global
-       routes; ECO stage on the balance fix): without the ECO stage, hold at FF
-       misses by up to 30.7 ps into a data macro's ``ce_in``, whose clock
-       arrives 53 ps after its launching flop's, behind 44 ps of wire from its
-       leaf buffer at 100 ps of slew; with the ECO stage's hold repair every
-       macro input meets hold at FF (worst endpoint in func +2.1 ps). The misses
-       by the driving flop's sub-tree and the lead at FF were not tabulated.
-       Open.
+       offset (up to 10 ps after the sub-tree balance) and the leaf spread. Hold
+       repair in the ECO stage takes the inputs that still miss.
+     - Without the ECO stage, hold at FF on the balance fix's routed database
+       misses by up to 30.7 ps on 149 endpoints, worst from ``op_ce_q`` into a
+       data macro's ``ce_in`` (Sub-tree balance on the global routes). The ECO
+       stage's hold repair brings func hold at FF to +2.1 ps (ECO stage on the
+       balance fix), and with the reroute stage hold is met in every mode at SS,
+       TT and FF, worst +3.7 ps, with hold buffers at 5.50% of cell area (Reroute
+       stage on the ECO stage). The misses by the driving flop's sub-tree and the
+       lead at FF were not tabulated. Closed.
    * - C14
      - Every flop is brought to about 450 ps, but Port budgets derives the inside
        budget from the period alone. Timed from the ``clk`` pin, outputs would fail by
@@ -435,11 +473,14 @@ open.
        section Clocks). Sign-off's clock check holds the port registers near that
        mean.
      - First sign-off run: 11 port registers more than 46.9 ps from the mean, on the
-       RTL of b154945. On the fifth routed database (929751c) no port class is among
-       the setup misses, hold at FF misses by up to 9.7 ps from ``l2_rsp_data``, and
-       ``make check-views`` passes with the Liberty arcs against flat timing.
-       Sign-off's clocks check finds 145 of 3,681 port registers more than 46.9 ps
-       from the mean at SS (worst 68.4 ps). Open.
+       RTL of b154945. On the balance fix's database with the ECO and reroute
+       stages no port path is among the setup misses, and hold is met in every mode
+       at every corner (Reroute stage on the ECO stage). The clocks check did not
+       finish there. On the ECO stage's output it finds 64 port registers more than
+       46.9 ps from the mean at SS (worst 57.7 ps), 36 at TT and 16 at FF (ECO
+       stage on the balance fix). ``make check-views`` passes with the Liberty arcs
+       against flat timing on the fifth routed database's views with the ECO stage
+       (ECO stage in the flow). Open.
    * - C15
      - 285 + 100 + 90 = 475 ps for the west-corner flops, more than the 450 ps
        target, so either those flops miss the target or the estimate is wrong.
@@ -449,20 +490,23 @@ open.
        from the sub-tree roots), and the plan gives about 475 ps for the west
        corners.
      - Clock tree from the sub-tree roots (b154945): flops from 426.2 to 493.5 ps
-       after the balance. The tree report gives the mean and skew per sub-tree and
-       lists no west-corner flops, and the tree of 648c4f1 has no run record.
-       Open.
+       after the balance. The tree stage on 648c4f1 brings them to 432.6 to
+       520.3 ps (Clock tree held through repair). On the balance fix's database with
+       the ECO and reroute stages they arrive at 378.2 to 575.8 ps on sign-off's SS
+       parasitics (Reroute stage on the ECO stage). No record lists the west-corner
+       flops. Open.
    * - C16
      - The balance is made at SS with delay cells on the early, mostly eastern,
        units and wire to the far ones, which scale apart at FF. Every control-to-data
        path crosses sub-trees and is a hold path at FF, and the plan estimates no
        hold buffers for them against the 790 um² ceiling.
      - High
-     - Open. The balance steps read late arrivals only, so FF is not balanced. Hold
-       is repaired at FF after the last clock change of each stage.
-     - Fifth routed database: hold-buffer share 6.00% (7,252 cells), hold at FF
-       -13.8 ps on 51 endpoints, all short scan and input paths. Per-sub-tree mean
-       and spread at FF on extraction were not read. Open.
+     - The balance steps read late arrivals only, so FF is not balanced. Hold is
+       repaired at FF after the last clock change of each stage.
+     - On the balance fix's database with the ECO and reroute stages, hold is met in
+       every mode at SS, TT and FF (worst +3.7 ps), and hold buffers take 5.50% of
+       cell area (6,695 cells), against 8% (Reroute stage on the ECO stage). The
+       mean and spread of each sub-tree at FF on extraction were not read. Closed.
    * - C17
      - The sub-trees part at the muxes, so flops on different sub-trees share only
        about 100 ps of tree wherever they sit, and most control-to-data paths inside
@@ -471,8 +515,12 @@ open.
      - Fixed in the plan (Clock tree). The 35 ps applies to every path between
        sub-trees and comes out of the stage's slack, not out of the 47 ps for
        variation.
-     - STA at SS with 5% OCV and pessimism removal per stage group, with the slack
-       of the loops of stages A and C: not yet run. Open.
+     - Sign-off's setup at SS with 5% OCV on the balance fix's database with the
+       ECO and reroute stages misses only from the slot registers into the miss
+       tables' waiter registers, by up to 11.5 ps (Reroute stage on the ECO stage).
+       The slack per stage group and of the loops of stages A and C was not
+       reported, and no record says whether common path pessimism was removed.
+       Open.
    * - C18
      - The plan did not give the order of tree, balance, repair, global route and
        re-balance, or a skew target on the extraction that sign-off uses. Hold
@@ -484,10 +532,14 @@ open.
        follows the last clock change; the ECO stage no longer balances (f7305a9). The re-balance centres on the median because
        it also removes delay buffers and moves late gates. ``make check-skew`` holds
        skew on sign-off's extraction under 80 ps.
-     - Fifth routed database: 83.9 ps after the tree and 112.6 ps after the
-       re-balance on estimates, 113.3 ps within ``clk`` on sign-off's SS extraction
-       and 70.8 to 101.4 ps within the phases. ``make check-skew`` measures at SS
-       only. Open.
+     - On the balance fix's database the tree stage reads 111.1 ps and the global
+       route stage 191.2 ps on estimates (Sub-tree balance on the global routes).
+       With the ECO and reroute stages, ``make check-skew`` reads 197.7 ps within
+       ``clk`` and 91.3, 103.5, 197.7 and 73.8 ps within the shift phases on
+       sign-off's SS extraction (Reroute stage on the ECO stage). The best so far,
+       105.9 ps within ``clk``, came from the ECO stage's own balance on the fifth
+       routed database, which has since been taken out (ECO stage in the flow).
+       ``make check-skew`` measures at SS only. Open.
    * - C19
      - The held set named the muxes and buffers, not the clock gates and clones,
        delay buffers, port buffer, ``tclk`` buffer, phase gates or lockup latches, and a
@@ -500,11 +552,14 @@ open.
        latches are not held. The ``clk`` pin drives the muxes with no port buffer.
        The global route and ECO stages upsize slow leaf drivers before they hold
        the tree. The swaps name their runs.
-     - Sign-off's electrical check on the fifth routed database: no capacitance
-       miss, 542 slew pins at SS, the worst on data nets and on clock gate clones'
-       SE pins. The clocks check finds 129 clock pins over 60 ps of slew at TT
-       (worst 115.5 ps). The masters of the clock cells before and after repair
-       were not read. Open.
+     - Sign-off's electrical check on the balance fix's database with the ECO and
+       reroute stages finds 84 pins over the slew limit at SS, 79 at TT and 88 at
+       FF, the worst 0.452 ns at SS on ``place21741/A``, with the clock gates'
+       SE pins on ``scan_en`` at 0.431 ns at FF (Reroute stage on the ECO stage).
+       The clocks check did not finish on that database. On the ECO stage's output,
+       whose clock wires the reroute stage keeps, its clock pin slew item passes
+       (ECO stage on the balance fix). The masters of the clock cells before and
+       after repair were not read. Open.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the
@@ -514,9 +569,12 @@ open.
      - Open. The plan now says that the rail share does not count them (Clock tree).
        Clock tree from the sub-tree roots placed 1,192 delay buffers.
      - Fifth routed database: the workload drop passes in sign-off (1.67% on VDD at
-       a leaf clock buffer, 1.54% on VSS), and ``make check-ir-shift`` gives
-       0.63% and 0.54% at 1.25 times in shift. The delay cells' count, area and power per bump
-       area and phase were not read.
+       a leaf clock buffer, 1.54% on VSS). On the balance fix's database with the
+       ECO stage it reads 1.65% and 1.57%, and ``make check-ir-shift`` gives 0.58%
+       and 0.53% at 1.25 times in shift (ECO stage on the balance fix). With the
+       reroute stage the workload drop passes, and the shift drop has no result
+       (Reroute stage on the ECO stage). The delay cells' count, area and power per
+       bump area and phase were not read, so the row stays open.
    * - C21
      - The trunks of four sub-trees that span the core run at twice the width and
        spacing on M4 to M7, and neither the M6 budget over the band nor the north
@@ -528,7 +586,11 @@ open.
        the trunks keep the default width with twice the spacing.
      - The fifth database's global route has no overflow with the 153 trunks on
        the spacing rule, and DRC passes on the routed database (Fifth routed
-       database). Usage by layer over the band and at that cut was not read.
+       database). The global routes of the balance fix's database have no overflow
+       either, and DRC passes on it with and without the ECO stage (ECO stage on
+       the balance fix). Over the whole die the ECO stage's routed database uses
+       26.0% of M6's tracks (Reroute stage on the ECO stage). Usage by layer over
+       the band and at that cut was not read.
    * - C22
      - One ``tclk`` buffer feeds the counter, the synchronizer and the four phase
        gates. The plan did not state the check from counter to gate enable at FF,
@@ -538,11 +600,14 @@ open.
      - Plan text fixed for the measurement (Clock tree), open for the checks.
        ``make check-skew`` in shift mode measures the offsets and the skew within
        each phase on the sub-trees with their delay buffers.
-     - ``make scan-shift`` passes on the final and hand-off netlists of the fifth
-       routed database. There, sign-off's shift mode meets setup and misses hold by
-       28.4 ps at SS on 5 endpoints, and ``make check-skew`` gives offsets of 2,488.7
-       to 2,506.2 ps and 70.8 to 101.4 ps within the phases on extraction (Fifth
-       routed database). Open for the phase skew.
+     - On the balance fix's database with the ECO and reroute stages, ``make
+       scan-shift`` passes on all 32 chains, sign-off meets setup and hold in shift
+       at every corner, and ``make check-skew`` passes the phase offsets (2,507.9 ps
+       from phase 0 to phase 1) and reads 91.3, 103.5, 197.7 and 73.8 ps within the
+       phases on extraction (Reroute stage on the ECO stage). On the ECO stage's
+       output the four offsets were 2,471.8 to 2,518.6 ps (ECO stage on the balance
+       fix). No record reports the check from counter to gate enable at FF or the
+       pulse width of the phases. Open for the phase skew and those checks.
    * - C23
      - The plan did not say whether the 80 ps skew leaves out the macros' lead, at
        which corner skew is measured, or whether clock delay cells count towards
@@ -552,8 +617,10 @@ open.
        late rise arrivals at the flops at SS with the 5% derate and leaves out the
        macros. ``make check-shares`` counts only the cells that hold repair adds,
        so delay buffers are not hold buffers.
-     - ``make check-skew`` and ``make check-shares`` on both routed databases (First
-       sign-off run; Bundled grid and the ECO stage). Closed.
+     - ``make check-skew`` and ``make check-shares`` on the first two routed
+       databases (First sign-off run; Bundled grid and the ECO stage), and last on
+       the balance fix's database with the ECO and reroute stages (Reroute stage on
+       the ECO stage). Closed.
    * - C24
      - A delay buffer at the centre of a unit can sit before or after its clock
        gate. After the gate, the gate's clock arrives earlier than its flops, and
@@ -562,16 +629,20 @@ open.
      - Answered by the flow, plan text fixed (Clock tree). For a gated unit the delay
        buffer drives the gate's clock pin (``flow/cts.tcl`` and
        ``flow/eco_clock.tcl``), so the gate moves with its flops.
-     - Clock-gating setup and hold at SS and FF for the gates of delayed units: not
-       yet run on 648c4f1.
+     - Sign-off on the balance fix's database with the ECO and reroute stages (RTL
+       929751c) finds no clock gate enable among its setup misses at SS, and hold is
+       met in every mode at SS, TT and FF (Reroute stage on the ECO stage). The
+       gates of delayed units were not picked out on their own. Closed.
 
 Grid review
 -----------
 
 The rebuilt grid of 2a9c3d6 (plan sections Floorplan and IR budget) was reviewed
-the same way. Its figures so far come from a study on the second database's
-placement (Drop split and the rebuilt grid), so every case that needs a database
-built on the new grid is open.
+the same way. Its first figures came from a study on the second database's
+placement (Drop split and the rebuilt grid). The fourth and fifth databases were
+built on this grid, and the fifth was the first routed on it (Fifth routed
+database). The cases that need such a database are judged on the fifth and on the
+balance fix's database, where their records give a figure.
 
 .. list-table::
    :header-rows: 1
@@ -586,48 +657,80 @@ built on the new grid is open.
        die is not a multiple of 50 um, so an abutting copy sees the grid shifted,
        and one rail has a sixth column and possibly a row on a die edge.
      - High
-     - Open. The integration notes must state the bump coordinates and the rule
-       for the six copies, and a script must check each bump against the layout.
+     - Open. The integration notes now give the bump centres on the die (Power
+       grid and bumps), but not the rule for the six copies, and no script checks
+       each bump against the layout.
    * - G2
      - Each bump is fed as 12 points across a 16 um pad. Part of the study's gain
        could come from the feed model rather than the grid.
      - High
      - Open. Sign-off's ir check on the rebuilt database, and once with one point
-       a bump as a bound. The old grid's study used 9 points a bump.
+       a bump as a bound. The old grid's study used 9 points a bump. With 12
+       points a bump, sign-off reads 1.67% on VDD and 1.54% on VSS on the fifth
+       routed database, against the study's 1.71% and 1.63% (Fifth routed
+       database), and passes on the balance fix's database with the ECO and reroute
+       stages (Reroute stage on the ECO stage). The bound with one point a bump has
+       not been run.
    * - G3
      - The tag macros draw 10.1 mA in the workload power, where the
        specification's 1.2 mW at full rate is about 1.7 mA.
      - High
      - Open. Compare the power that sign-off's ir check uses for each macro with
-       the specification's macro power.
+       the specification's macro power. On the fifth routed database 76.6 mW of
+       the 113.5 mW of workload power is the estimated macro power (Fifth routed
+       database), but no record gives it per macro or compares it.
    * - G4
      - The gap straps give each rail M8 straps alternately 12.5 and 37.5 um apart,
        which may spend more than the M7 and M6 share.
      - Medium
      - Open. Strap spacing per rail from the database, and the split of the drop
-       by layer on the rebuilt database.
+       by layer on the rebuilt database. Neither has been run. The split by layer
+       exists only for the study (Drop split and the rebuilt grid).
    * - G5
      - Routing in the north strip at each tag macro, where the macro blocks M1 to
        M4 and the tag grid adds M6 pairs every 2.7 um.
      - High
-     - Open. Per-layer overflow at each tag after the global route on the new
-       grid.
+     - Per-layer overflow at each tag after the global route on the new grid. The
+       global routes of the fourth and fifth databases have no overflow on any
+       layer (Fourth routed database; Fifth routed database), nor do those of the
+       balance fix's database and its reroute stage (Sub-tree balance on the global
+       routes; Reroute stage on the ECO stage). Closed.
    * - G6
      - M5 every 1.08 um and M7 every 2.16 um over the tags lie across the CUs'
        response wires.
      - Low
-     - Open. Congestion over the tags and the return-to-output stage slack after
-       the route.
+     - Congestion over the tags and the return-to-output stage slack after the
+       route. The global routes on this grid have no overflow (G5). On the balance
+       fix's database with the ECO and reroute stages no return-to-output path is
+       among the setup misses, and hold is met in every mode (Reroute stage on the
+       ECO stage). The usage over the tags and that stage's slack were not read.
+       Closed.
    * - G7
      - Wider M5 straps take about 12 of 112 tracks per 5.4 um instead of 8, and
        more via stacks block M3 and M4.
      - Medium
-     - Open. Route on the new grid: overflow, pin access and DRC.
+     - Route on the new grid: overflow, pin access and DRC. The fifth database's
+       route has no overflow and ends with no marker, and sign-off's routing check
+       and DRC pass (Fifth routed database). DRC passes on the balance fix's
+       database with and without the ECO stage (ECO stage on the balance fix). The
+       ECO stage's detailed routes have stopped on DRT-1231 (a pin without an
+       access point) at flop pins. The stage now releases the cell's nets and
+       restarts, and its routes on the sixth database and on the balance fix then
+       ended clean (ECO stage in the flow; ECO stage on the balance fix). The
+       reroute stage's route ended clean in one attempt (Reroute stage on the ECO
+       stage). The cause of the stops is not recorded. Closed for overflow and DRC,
+       open for pin access.
    * - G8
      - The 1.9 um straps with 2.05 um gaps and their via arrays are shapes a stock
        block does not have, and pdngen drops a strap with a gap of 2.0 um or less.
      - High
-     - Open. The kit's DRC deck on the new grid, and a count of straps per bump.
+     - The kit's DRC deck on the new grid, and a count of straps per bump. DRC
+       passes on the fifth routed database (101 of 504 windows, markers only in the
+       rules that stock blocks break too) and on the balance fix's database (Fifth
+       routed database; ECO stage on the balance fix). ``make bumps`` on the new
+       pdn stage wrote 180 feed points a rail, the same as the study's 12 a bump
+       on four M9 straps (Drop split and the rebuilt grid). The M8 straps per
+       bump were not counted. Closed for DRC, open for the M8 count.
    * - G9
      - The tag grid's pitches lie under the 2.0 um at which pdngen drops straps,
        and its meeting with the core straps and its halo are not stated.
@@ -643,12 +746,20 @@ built on the new grid is open.
        stated in the plan.
      - Medium
      - Open for the plan text. ``make check-ir-shift`` passes on the study grid at
-       0.62% and 0.53% at 1.25 times (Drop split and the rebuilt grid).
+       0.62% and 0.53% at 1.25 times (Drop split and the rebuilt grid), and on the
+       balance fix's database with the ECO stage at 0.58% and 0.53% (ECO stage on
+       the balance fix). It has no result on the reroute stage's output.
    * - G12
      - The worst study pin is a clock buffer, and the clock edits after the global
        route and in the ECO stage add and move buffers.
      - Medium
-     - Open. Drop at clock tree cells in both workloads on the rebuilt database.
+     - Drop at clock tree cells in both workloads on the rebuilt database. At the
+       workload the worst pins of the fifth routed database are clock buffers, at
+       1.67% on VDD and 1.54% on VSS, within the limit (Fifth routed database).
+       After the ECO stage the drop reads 1.65% and 1.57% (ECO stage on the balance
+       fix), and it passes after the reroute stage (Reroute stage on the ECO stage).
+       The shift drop at clock cells was not read. Closed for the workload, open
+       for shift.
    * - G13
      - The tag macro spends 6.2 mV against a 2.8 mV share of the bump straps.
      - Low
@@ -656,7 +767,7 @@ built on the new grid is open.
    * - G14
      - The floorplan check needs strap positions in die coordinates.
      - Low
-     - Open.
+     - Open. No record shows it done.
 
 Select review
 -------------
@@ -664,7 +775,8 @@ Select review
 The registered fill select, the banks' BIST select copies and the phase gate
 buffers (plan sections Misses and fills, Scan and MBIST, Clock tree and the stage C
 rows of Timing budget) were reviewed the same way, from the requirements and the
-plan alone. Twelve cases were worked and three faults found, all minor.
+plan alone. Twelve cases were worked and three faults found, all minor. The bench
+runs named below pass again on 929751c (Grant loop from registered requests).
 
 .. list-table::
    :header-rows: 1
@@ -689,14 +801,20 @@ plan alone. Twelve cases were worked and three faults found, all minor.
        stale select drives no write until a slot reloads it.
      - None
      - Holds. ``+test=reset`` passes on bb433d0, and ``make reset-x`` on the
-       stitched netlist of bb433d0 (Fourth routed database).
+       stitched netlist of bb433d0 (Fourth routed database) and on the final netlist
+       of the balance fix's database with the ECO and reroute stages (Reroute stage
+       on the ECO stage).
    * - R-S4
      - The fill select row left out the wrapper's BIST mux, the wire across the
        band and back (170 to 200 um) and the 35 ps between sub-trees, about 80 ps
        of slack rather than 237 ps.
      - Minor
-     - Fixed in the row. Sign-off setup in func on the next routed database
-       decides whether a copy of the select in each strip is needed.
+     - Fixed in the row. Sign-off setup in func on a routed database was to
+       decide whether a copy of the select in each strip is needed. On the fifth
+       routed database the fill select into the data macros' write data missed by
+       68.4 ps (Fifth routed database). On the balance fix's database with the ECO
+       and reroute stages it is not among the setup misses (Reroute stage on the
+       ECO stage), and no copy has been added. Closed.
    * - R-S5
      - MBIST start and exit edges, a stop in the drain and a restart. All five
        select registers load one next-state net on one edge.
@@ -707,12 +825,14 @@ plan alone. Twelve cases were worked and three faults found, all minor.
        copy clears with the controller.
      - None
      - Holds. ``+test=reset`` does not start a march before the reset, so the case
-       has no test yet.
+       has not been run.
    * - R-S7
      - Scan shift and capture. Each copy shares its phase with its bank's macros.
      - None
      - Holds. ``make scan-shift`` passes on all 32 chains of the stitched netlist
-       of bb433d0 (Fourth routed database).
+       of bb433d0 (Fourth routed database) and of the final netlist of the balance
+       fix's database with the ECO and reroute stages (Reroute stage on the ECO
+       stage).
    * - R-S8
      - Bank 1's copy has the controller's clock net and next-state net, and
        Yosys merged such a copy in a small model.
@@ -723,22 +843,33 @@ plan alone. Twelve cases were worked and three faults found, all minor.
      - The copies' next state crosses the block behind the drain logic, about
        105 ps of slack for bank 0, and no row budgeted it.
      - Minor
-     - Fixed: a stage C row. Sign-off setup in func and bist on the next routed
-       database covers it.
+     - Fixed: a stage C row. Sign-off's setup at SS in func and bist on the
+       balance fix's database with the ECO and reroute stages misses only from the
+       L2 link's slot registers into the miss tables, so these paths meet setup
+       (Reroute stage on the ECO stage). Closed.
    * - R-S10
      - The BIST select row: about 420 loads in the bank, 329 ps of slack.
      - None
-     - Holds, except for bank 1 if its copy is merged (R-S8).
+     - Holds, except for bank 1 if its copy is merged (R-S8). No BIST select path
+       is among the setup misses in bist on the balance fix's database with the ECO
+       and reroute stages (Reroute stage on the ECO stage).
    * - R-S11
      - Phase offsets with the phase gate buffers. The four paths have the same
        cells, so the offsets move by the wire mismatch only.
      - None
-     - Holds. The phase offsets of ``make check-skew`` on the next routed database.
+     - Holds. ``make check-skew`` passes the phase offsets at 2,488.7 to 2,506.2 ps
+       on the fifth routed database (Fifth routed database), 2,471.8 to 2,518.6 ps
+       on the balance fix's database with the ECO stage (ECO stage on the balance
+       fix), and on its reroute stage output (Reroute stage on the ECO stage).
+       Closed.
    * - R-S12
      - Skew within a phase and hold between phases. The buffer is common to every
        flop of its phase.
      - None
-     - Holds. Shift hold at FF in sign-off and ``make check-skew``.
+     - Holds. On the balance fix's database with the ECO and reroute stages, hold
+       in shift is met at SS, TT and FF, but ``make check-skew`` reads 91.3, 103.5,
+       197.7 and 73.8 ps within the phases, against 80 ps (Reroute stage on the ECO
+       stage). Closed for hold between phases, open for the skew (C18).
 
 Grant loop review
 -----------------
@@ -787,8 +918,9 @@ all in the documents.
        about 90 ps early.
      - Minor
      - Fixed in the plan (row P): about 100 ps left. Sign-off's setup at SS on the
-       fifth routed database (929751c) lists no class from a ``cu*`` input among
-       its 395 failing endpoints (Fifth routed database). Closed.
+       balance fix's database with the ECO and reroute stages (929751c) misses only
+       from the L2 link's slot registers into the miss tables, so no path from a
+       ``cu*`` input fails (Reroute stage on the ECO stage). Closed.
    * - R-G5
      - The loop of stage A recomputed with the clock gate endpoint, the wire there
        and back, the sub-tree penalty and the hold wire beside the arbitration:
@@ -798,7 +930,9 @@ all in the documents.
        fifth routed database: the loop's gate ends miss by up to 52.2 ps (replay
        queue head gates from ``aged``), and ``aged`` into the banks' T request
        registers by 77.2 ps, so the plan's 100 ps did not hold on the routed wires
-       (Fifth routed database). Open.
+       (Fifth routed database). On the balance fix's database with the ECO and
+       reroute stages no path of the loop is among the setup misses (Reroute stage
+       on the ECO stage). Closed.
    * - R-G6
      - Pointer, count and aged pointer in a cycle without a grant, and the pointer
        when a slot withholds the port at it. Neither document said.
@@ -822,13 +956,19 @@ all in the documents.
        before the first edge in reset. Reset enters both candidates.
      - None
      - Holds. ``+test=reset`` passes on 929751c, and ``make reset-x`` passes on the
-       final and hand-off netlists of the fifth routed database. Closed.
+       final and hand-off netlists of the fifth routed database (Fifth routed
+       database) and on the final netlist of the balance fix's database with the
+       ECO and reroute stages (Reroute stage on the ECO stage). Closed.
    * - R-G10
      - Scan and clock of the 40 new flops: control registers on the port's own
        sub-tree, loaded every cycle, about 1.3 flops a chain.
      - None
-     - Holds. ``make check-chains`` on the fifth database's chain stage: 32 chains
-       of 466 to 467 flops (Fifth routed database). Closed.
+     - Holds. On the fifth routed database's hand-off views, ``make check-views``
+       traces 32 chains with 14,931 flops and latches from ``scan_in`` to
+       ``scan_out`` (Fifth routed database), and ``make scan-shift`` passes on all
+       32 chains of the balance fix's database with the ECO and reroute stages
+       (Reroute stage on the ECO stage). No run record gives the chain lengths of
+       929751c.
    * - R-G11
      - The copies in shift and capture. Captured copies can disagree with the
        port state and make two arbiters grant one port, in test only.
