@@ -756,14 +756,17 @@ conserved, with the four start-up credits in consecutive cycles after
      - ``+test=mbist`` (``run_mbist``, ``mbist_withdrawn_stop``)
    * - A random mix of the above with packets and resets
      - ``+test=random`` with seeds 1 and 2
+   * - The start-up credits with ``l2_req_ready`` first sampled high at edges 61 to
+       64, 70 to 72 and 90, a beat sent on the first start-up credit
+     - ``+test=late_ready`` (``run_late_ready``), run by ``make late-ready-credit``
+       and not by sign-off's bench check. It fails on the RTL at edges 63, 64, 71,
+       72 and 90, where a beat's credit falls in a start-up cycle and is lost.
 
 The testbench does not check these rules:
 
 - the exact edges of the start-up credits, of ready after reset (it checks only that
   ready is not sampled high before edge 64), of an invalidate's tag clear and of the
   grant after it, and of ``err_tag_parity``
-- the start-up credits when the IFU first samples ``l2_req_ready`` high at edge 63
-  or later, with a beat sent on the first start-up credit
 - that the ports close at the moment ``rst_n`` falls, since it samples them at the
   next edge
 - two fetches of one wave in flight

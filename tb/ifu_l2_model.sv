@@ -77,6 +77,7 @@ module ifu_l2_model (
     end
     pending.delete();
     l2_credits = 0;
+    l2_credits_back = 0;
     l2_unreturned = 0;
     l2_open_ids = 0;
     l2_pending_beats = 0;
@@ -127,6 +128,7 @@ module ifu_l2_model (
       l2_unreturned--;
     end
     l2_credits++;
+    l2_credits_back++;
     if (l2_credits + l2_unreturned + in_transit > L2_CREDITS)
       fail($sformatf("L2 partner holds %0d credits with %0d beats unreturned", l2_credits, l2_unreturned + in_transit));
   endfunction
@@ -272,6 +274,9 @@ module ifu_l2_model (
       held_id = req_id;
 
       plan_ready = random_below(100) < l2_ready_percent;
+      // Ready is driven from the falling edge, so the plan made at edge k is first sampled at edge k + 1
+      if (l2_ready_from > 0 && (ifu_in_reset || edge_count + 1 - ifu_release_edge < l2_ready_from))
+        plan_ready = 0;
       plan_return();
       l2_started = 1;
       l2_pending_beats = pending.size();

@@ -452,6 +452,7 @@ package ifu_ref_model;
   localparam int ORDER_BEAT1_FIRST = 3;
 
   int  l2_ready_percent = 100;
+  int  l2_ready_from = 0;        // first edge after rst_n that may sample l2_req_ready high, 0 for any
   int  l2_latency_min = 10;
   int  l2_latency_max = 30;
   int  l2_beat_spread = 4;
@@ -461,6 +462,7 @@ package ifu_ref_model;
   bit  l2_hold_line [line_t];
   bit  l2_packet_at_start = 1;
   int  l2_credits = 0;
+  int  l2_credits_back = 0;      // credit cycles taken since the partner's reset
   int  l2_unreturned = 0;
   int  l2_open_ids = 0;
   int  l2_pending_beats = 0;

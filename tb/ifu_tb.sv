@@ -1928,6 +1928,80 @@ module ifu_tb;
     drain("random traffic", 10000);
   endtask
 
+  // LATE READY
+  int edges_since_reset = -1;
+  int ready_first_edge = -1;
+  bit request_at_ready = 0;
+
+  // Edges counted from the first that samples rst_n high
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_reset = -1;
+      ready_first_edge = -1;
+      request_at_ready = 0;
+    end else begin
+      edges_since_reset++;
+      if (l2_req_ready && ready_first_edge < 0 && edges_since_reset >= 2) begin
+        ready_first_edge = edges_since_reset;
+        request_at_ready = l2_req_valid;
+      end
+    end
+  end
+
+  // The partner holds l2_req_ready low until the IFU's edge E and answers with no latency. Without a waiting request
+  // its first beat is the packet it sends after reset. With one, a fetch falls due while rst_n is low, so that it
+  // misses at the first edge of cuN_req_ready and its line request can wait on the link at E.
+  task automatic late_ready_round(int ready_edge, bit request_waiting, ref string lost);
+    block_t line = make_block(new_tag(), 5, 0, 0);
+    int     owed;
+    int     waited;
+
+    l2_ready_from = ready_edge;
+    l2_packet_at_start = !request_waiting;
+    if (request_waiting)
+      fetch(0, line, 5);
+    reset_ifu(10, -3);
+    for (waited = 0; (edges_since_reset < ready_edge + 8 || !quiet()) && waited < 400; waited++)
+      tick();
+    tick(16);
+
+    owed = L2_CREDITS + l2_beats_sent - beats_at_reset;
+    $display("late ready: l2_req_ready first sampled high at edge %0d, %0s, %0d credits back of %0d owed",
+             ready_first_edge, request_at_ready ? "line request taken at once" : "no request waiting",
+             l2_credits_back, owed);
+    if (!quiet())
+      fail($sformatf("late ready at edge %0d: traffic did not drain", ready_edge));
+    if (ready_first_edge != ready_edge)
+      fail($sformatf("late ready: l2_req_ready was first sampled high at edge %0d, not %0d", ready_first_edge,
+                     ready_edge));
+    // The fetch taken at edge 67 has had its line request on the link for some cycles by edge 80
+    if (request_waiting && ready_edge >= 80 && !request_at_ready)
+      fail($sformatf("late ready at edge %0d: no line request was waiting", ready_edge));
+    if (l2_credits_back != owed) begin
+      fail($sformatf("late ready at edge %0d: the L2 partner got back %0d return credits, not %0d (four start-up credits and one for each beat)",
+                     ready_edge, l2_credits_back, owed));
+      lost = $sformatf("%s %0d", lost, ready_edge);
+    end
+  endtask
+
+  // Edges 61 to 64 straddle the end of the tag clear, before which the first beat waits in the buffer. Edges 70 to
+  // 72 straddle the first line request, which can be taken at edge 72 at the earliest.
+  task automatic run_late_ready();
+    int    packet_edges [4] = '{61, 62, 63, 64};
+    int    request_edges [4] = '{70, 71, 72, 90};
+    string lost = "";
+
+    l2_behaviour(0, 0, 100, ORDER_OLDEST, 0);
+    foreach (packet_edges[index])
+      late_ready_round(packet_edges[index], 0, lost);
+    foreach (request_edges[index])
+      late_ready_round(request_edges[index], 1, lost);
+    l2_ready_from = 0;
+    l2_packet_at_start = 1;
+    if (lost != "")
+      $display("late ready: a return credit was lost when l2_req_ready was first sampled high at edges%0s", lost);
+  endtask
+
   // RUN
   task automatic finish_run();
     if (!quiet())
@@ -1972,6 +2046,7 @@ module ifu_tb;
       "test_modes": budget = 26000;
       "random": budget = 16000;
       "mbist": budget = 9000;
+      "late_ready": budget = 8000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2057,6 +2132,14 @@ module ifu_tb;
     wait (started);
     if (test_name == "mbist") begin
       run_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "late_ready") begin
+      run_late_ready();
       finish_run();
     end
   end
