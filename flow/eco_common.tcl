@@ -1,4 +1,4 @@
-# Shared by the ECO stages (eco.tcl, eco_reroute.tcl): the session start
+# Shared by the ECO stage (eco.tcl) and its clock edits: the session start
 # on a routed database, the extraction, the figures, the record of each
 # net's pins and cells, the release of changed nets' wires, the timing on
 # global routes, and the detailed route in a session of its own.
@@ -388,4 +388,188 @@ proc write_summary { lines } {
   }
   close $summary
   puts [exec cat $::reports/${::eco_report}_summary.txt]
+}
+
+# DETOURED NETS
+# The router follows its guides, and on the balance fix's database the nets
+# that the ECO stage's incremental global route had sent round were routed at
+# three to four times their span, which cost the setup that its repair had
+# won (run record "Reroute stage on the ECO stage"). A signal net over 20 um
+# across is routed far round when its wires are more than three times its
+# pins' span, or more than twice its span where its driver's setup slack at
+# SS is under 20 ps (the SDC's unit is the ps). A net of many pins can need
+# more than its span, so the lower bar applies only where timing is at stake.
+# Nets on a clock pin keep their wires.
+proc wire_length { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                       $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
+      set previous {}
+    } elseif { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
+      set point [$decoder getPoint]
+      if { $previous ne {} } {
+        set length [expr { $length + abs([lindex $point 0] - [lindex $previous 0])
+                                   + abs([lindex $point 1] - [lindex $previous 1]) }]
+      }
+      set previous $point
+    }
+  }
+  return [expr { $length / 1000.0 }]
+}
+
+proc driver_setup_slack { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin ne "" } {
+        set slack [get_property $pin slack_max]
+        if { [string is double -strict $slack] } {
+          return $slack
+        }
+      }
+    }
+  }
+  return 1e9
+}
+
+proc is_clock_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Takes the wires off every net routed far round, lists each in FILE, and
+# returns their count.
+proc release_detours { file } {
+  set detours [open $file w]
+  puts $detours "# net span_um routed_um driver_setup_slack_ps"
+  set released 0
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" || [$net getSigType] eq "CLOCK" || [is_clock_net $net] } {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr { ([$box dx] + [$box dy]) / 1000.0 }]
+    if { $span <= 20.0 } {
+      continue
+    }
+    set length [wire_length $wire]
+    if { $length <= 2.0 * $span } {
+      continue
+    }
+    set slack [driver_setup_slack $net]
+    if { $length > 3.0 * $span || $slack < 20.0 } {
+      odb::dbWire_destroy $wire
+      lappend ::rerouted [$net getName]
+      incr released
+      puts $detours [format "%s %.1f %.1f %.1f" [$net getName] $span $length $slack]
+    }
+  }
+  close $detours
+  if { $released == 0 } {
+    utl::warn FLW 90 "no net is routed far round"
+  }
+  puts "nets routed far round, wires taken off: $released (worst setup slack [format %.1f [sta::worst_slack -scene slow -max]] ps)"
+  return $released
+}
+
+# FRESH GLOBAL ROUTE
+# The incremental global route starts from the guides that the detailed
+# router saved, in which every net already fills its edges, so it sends new
+# nets round regions that the detailed router could cross. A plain
+# global_route routes only the nets without wires, with the global route
+# stage's layers and adjustments, and does not count the kept nets' wires as
+# use, so the released nets get guides close to their span; the detailed
+# router then finds the tracks among the kept wires. Later incremental routes
+# start from this route's state.
+proc route_overflow { routing code } {
+  set overflow -1
+  regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routing -> overflow
+  if { $overflow < 0 } {
+    utl::error FLW 91 "the global route's overflow line was not found"
+  }
+  if { $overflow != 0 } {
+    utl::error FLW $code "the global route ends with overflow $overflow"
+  }
+  return $overflow
+}
+
+proc fresh_global_route {} {
+  set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) -clock M4-$::flow(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment M2 0.25
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-$::flow(MAX_ROUTING_LAYER) 0.1
+  utl::teeStringBegin
+  global_route -congestion_report_file $::reports/${::eco_report}_fresh_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+  return [route_overflow [utl::teeStringEnd] 92]
+}
+
+# The incremental global route that routes the nets a repair changed, on the
+# fresh route's state.
+proc incremental_global_route { name } {
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $::reports/${::eco_report}_${name}.rpt -verbose
+  return [route_overflow [utl::teeStringEnd] 93]
+}
+
+# HOLD REPAIR
+# Hold is repaired with scan_en free: the flow's SDC holds it at 0, so its
+# paths into the SE pins are not timed, and sign-off's capture mode, which
+# leaves it free, found one SE pin 2.0 ps short at FF after the ECO stage of
+# 989a323. test_mode stays at 0, which holds the test clock muxes on clk as
+# capture mode's constants on their selects do. The margin is 5 ps: 10 ps
+# found 505 endpoints and added 408 buffers on the balance fix's database,
+# where 5 ps had left func hold met at every corner.
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 20
+  set_case_analysis 0 [get_ports scan_en]
+  foreach pattern $::flow(DONT_USE_CELLS) {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# Only new and resized cells may move in legalization: every other placed cell
+# is locked for the placer and released after it. SNAPSHOT maps each cell's
+# name to its master before the edit; the counts of added and resized cells
+# are returned.
+proc legalize_changed { snapshot } {
+  set added 0
+  set resized 0
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $snapshot $name] } {
+      incr added
+      continue
+    }
+    if { [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName] } {
+      incr resized
+      continue
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "$added cells added, $resized resized, [llength $locked] held in place"
+  return [list $added $resized]
 }

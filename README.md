@@ -31,7 +31,7 @@ The design is **not signed off**. The latest sign-off figures are from the route
 | 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist of the balance fix's database with the ECO and reroute stages; the hand-off netlist's runs are from the fifth database | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; Reroute stage on the ECO stage |
 | Hand-off views | built from the fifth final database with the ECO stage; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | ECO stage in the flow |
 
-Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
+Every check that is not met stands in `signoff/pending` with its figure, and so does a fault of the RTL that a probe found after the last RTL change: the L2 link can lose a return credit when `l2_req_ready` rises at edge 63 or later and a beat comes back on the first start-up credit (`make late-ready-credit` fails). The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
 
 ## Layout of the repository
 
@@ -49,7 +49,7 @@ Every check that is not met stands in `signoff/pending` with its figure. The RTL
 
 ## Tools
 
-The project needs the `signoff` command (version 1.6 or later), which is the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, and, for `make model` only, the Debian package `rumur`.
+The project needs the `signoff` command (version 1.6 or later), which is the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, `jq` for `make late-ready-credit`, and, for `make model` only, the Debian package `rumur`.
 
 ## Commands
 
@@ -58,7 +58,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make -j2 test` | the test command, which CI runs: the bench, mutants and coverage through `signoff`, synthesis and global placement, `signoff run --early` on the placed database, the floorplan check with its failure on a damaged database, and the ECO stage's SPEF copy script on a small case and a cut-off one (`make check-spef-drop`) |
 | `make bench`, `make mutants`, `make coverage` | one function check alone, through `signoff` |
 | `make model` | the Murphi models (outside CI; about ten minutes on four threads) |
-| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make reroute`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
+| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks below (hours; outside CI); `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make scan-shift`, `make mbist-netlist`, `make reset-x` | the Icarus runs of the final netlist: scan shift through all chains, MBIST, four-state reset |
 | `make check-skew`, `make check-shares`, `make check-ir-shift` | skew and phase offsets, SLVT and hold-buffer shares with utilization, and static drop in shift, on the final database with sign-off's parasitics |
@@ -67,10 +67,10 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make check-views` | the views against each other: LEF size, pins, layers and sides against the DEF and the GDS, netlist ports against the LEF, the chain order against the netlist's scan connections, and each Liberty arc against flat timing of the netlist at the same corner (within 1% or 2 ps) |
 | `make check-views-bad`, `make check-views-bad-liberty` | the view check on a LEF with one pin on the wrong edge and on a slow model with one setup arc 30 ps too large, passing only when the check fails |
 | `make handoff-sims` | scan shift, MBIST and the four-state reset simulation on the hand-off netlist and chain order |
-| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, the incremental global route, a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction, and the changed nets routed again; `make reroute` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its detour count and timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
+| `make eco` | the ECO stage on the routed database: extraction; the wires off every signal net over 20 um routed at more than three times its span (twice where its driver's setup slack is under 20 ps) and a fresh global route for them, which routes only the nets without wires; buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold (with `scan_en` free) repair; an incremental global route on the fresh route's state; a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction; and one detailed route of every released and changed net. `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
 | `make balance-stop-bad` | the global route stage's sub-tree balance with its edit routed by a second plain global_route, which must stop with FLW-0121, and with the stage's incremental route, which must not stop; both pass on the balance fix's global route stage (Reroute stage on the ECO stage) |
-| `make reroute` | the reroute stage after the ECO stage: nets routed at more than three times their span (twice where the driver's setup slack is under 20 ps) lose their wires and take guides from a global route of their own, then slew, setup and hold (with `scan_en` free) are repaired on the extraction, and the changed nets are routed again; `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its timing in `reports/reroute_summary.txt` (Reroute stage on the ECO stage) |
+| `make late-ready-credit` | the bench's `+test=late_ready` in Verilator: the L2 partner raises `l2_req_ready` late and answers the first request at once, and every return credit must come back; it fails on the RTL (a start-up credit and a beat's credit share a cycle and one is lost) and stays as a listed miss in `signoff/pending` |
 | `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
-The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day; the detailed route did not repeat (Sixth database rebuilt), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout of 438cd74, with an empty HOME) took 1,142 s on this machine, beside a flow run that held six to eight cores, 1,627 s on a clean checkout of 49b6b42 with no other run, 1,483 s on a clean checkout of 5ccecf9 beside a detailed route on ten threads, 1,124 s in the CI run that landed 51d2d13, and 1,256 s on a clean checkout of fcfa81e beside sign-off's clocks check on four jobs. The 51d2d13 run is under the 20-minute aim and the others are over; the flow's path (synthesis about 7.5 minutes, the grid 2 minutes, global placement about 10) is most of it, and what made the 49b6b42 run slower was not measured.
+The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day; the detailed route did not repeat (Sixth database rebuilt), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout, with an empty HOME) took 557 s on a clean checkout of 38cd663, beside the flow's tree and global route stages on six threads, on a machine where synthesis took 4 minutes and global placement 202 s. Earlier runs on a slower machine took 1,124 to 1,627 s (1,256 s on fcfa81e beside sign-off's clocks check on four jobs), over the 20-minute aim in all but one, with synthesis (about 7.5 minutes), the grid (2 minutes) and global placement (about 10) as most of it.
