@@ -29,6 +29,11 @@ if { $released_detours > 0 } {
   set grt_figures [concat $grt_figures [time_on_global_routes fresh]]
 }
 global_route -start_incremental
+
+# The released nets were estimated on their global routes, and edits made with
+# that source stop repair_design with EST-0104 (inconsistent parasitics state)
+# once it turns to placement, so the source is set before the edits.
+est::set_parasitics_src placement
 step_done fresh_global_route
 
 # CLOCK AND PORT EDITS
