@@ -14,38 +14,36 @@ step_done extract_before
 record_state
 step_done record
 
-# DETOURED NETS AND A FRESH GLOBAL ROUTE
-# The nets that the detailed route took far round lose their wires, and they
-# and every net that the edits below change are routed on the state of a
-# fresh global route rather than on the saved guides (see eco_common.tcl).
-# The stage then has one detailed route: on the balance fix's database the
-# ECO stage of 989a323 routed on the saved guides and a later reroute stage
-# took the far-round nets again, in 12,081 s and 4,229 s of detailed route.
-set released_detours [release_detours $reports/eco_released_detours.txt]
-step_done detours
-set overflow [fresh_global_route]
-set grt_figures [list "released_detoured_nets $released_detours" "fresh_overflow $overflow"]
-if { $released_detours > 0 } {
-  set grt_figures [concat $grt_figures [time_on_global_routes fresh]]
-}
-global_route -start_incremental
-
-# The released nets were estimated on their global routes, and edits made with
-# that source stop repair_design with EST-0104 (inconsistent parasitics state)
-# once it turns to placement, so the source is set before the edits.
-est::set_parasitics_src placement
-step_done fresh_global_route
-
 # CLOCK AND PORT EDITS
 # Leaf drivers are sized against 75 ps at SS, which is about 56 ps at TT.
-# The placer is set up first, as in the global route stage.
+# The placer is set up first, as in the global route stage. The edits come
+# before the fresh global route, which routes their nets: made after the
+# released nets were timed on their global routes, they stopped repair_design
+# with EST-0104 (inconsistent parasitics state).
 set leaf_slew_limit 75.0
 set balance_window 30.0
 detailed_placement
 set clock_edit_parasitics extracted
 source $::env(PROJECT_DIR)/flow/eco_clock.tcl
-release_wires
 step_done clock_edits
+
+# DETOURED NETS AND A FRESH GLOBAL ROUTE
+# The nets that the detailed route took far round lose their wires, and they
+# and every net that the edits change are routed on the state of a
+# fresh global route rather than on the saved guides (see eco_common.tcl).
+# The stage then has one detailed route: on the balance fix's database the
+# ECO stage of 989a323 routed on the saved guides and a later reroute stage
+# took the far-round nets again, in 12,081 s and 4,229 s of detailed route.
+set released_detours [release_detours $reports/eco_released_detours.txt]
+release_wires
+step_done detours
+set overflow [fresh_global_route]
+set grt_figures [list "released_detoured_nets $released_detours" "fresh_overflow $overflow"]
+if { [llength $rerouted] > 0 } {
+  set grt_figures [concat $grt_figures [time_on_global_routes fresh]]
+}
+global_route -start_incremental
+step_done fresh_global_route
 
 # ELECTRICAL REPAIR
 # The guides that the detailed router saved do not form connected trees for
