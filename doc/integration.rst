@@ -383,9 +383,7 @@ with the flow's ECO stage (989a323) and reroute stage (983231c), in groups:
 placement, grid, macros, routing, power, IR drop, parasitics, LVS and the logic
 checks pass; hold passes in every mode; setup, slew and the skew target miss;
 the clocks and DRC groups did not finish on it (Reroute stage on the ECO
-stage). The flow's ECO stage now releases the far-round nets and routes them
-and its own changes on a fresh global route, as the reroute stage did, in one
-detailed route, and the final stage reads its output. Every open item of the
+stage). The final stage reads the reroute stage's output. Every open item of the
 sign-off stands below with its latest figure, and the best earlier one where it
 differs.
 

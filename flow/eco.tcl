@@ -10,40 +10,35 @@ file delete $scratch
 set before_figures [figures before]
 step_done extract_before
 
+# ROUTING LAYERS
+# The same layers as the global route. The adjustments are smaller than the
+# global route's: every other net's guides already fill the routed database's
+# edges, and with the global route's adjustments the sixth routed database's
+# ECO routed 235 nets longer than three times their span (52 before it; a net
+# 88 um across took 336 um), and setup fell from -69.7 to -207.4 ps. On the
+# same edits, these adjustments took the rerouted nets of more than three
+# times their span on the guides from 130 to 101 and the incremental global
+# route from 800 to 96 s.
+set_routing_layers -signal $::flow(MIN_ROUTING_LAYER)-$::flow(MAX_ROUTING_LAYER) -clock M4-$::flow(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.1
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4-$::flow(MAX_ROUTING_LAYER) 0.0
+
 # STATE BEFORE REPAIR
 record_state
+global_route -start_incremental
 step_done record
 
 # CLOCK AND PORT EDITS
 # Leaf drivers are sized against 75 ps at SS, which is about 56 ps at TT.
-# The placer is set up first, as in the global route stage. The edits come
-# before the fresh global route, which routes their nets: made after the
-# released nets were timed on their global routes, they stopped repair_design
-# with EST-0104 (inconsistent parasitics state).
+# The placer is set up first, as in the global route stage.
 set leaf_slew_limit 75.0
 set balance_window 30.0
 detailed_placement
 set clock_edit_parasitics extracted
 source $::env(PROJECT_DIR)/flow/eco_clock.tcl
-step_done clock_edits
-
-# DETOURED NETS AND A FRESH GLOBAL ROUTE
-# The nets that the detailed route took far round lose their wires, and they
-# and every net that the edits change are routed on the state of a
-# fresh global route rather than on the saved guides (see eco_common.tcl).
-# The stage then has one detailed route: on the balance fix's database the
-# ECO stage of 989a323 routed on the saved guides and a later reroute stage
-# took the far-round nets again, in 12,081 s and 4,229 s of detailed route.
-set released_detours [release_detours $reports/eco_released_detours.txt]
 release_wires
-step_done detours
-set overflow [fresh_global_route]
-set grt_figures [list "released_detoured_nets $released_detours" "fresh_overflow $overflow"]
-if { [llength $rerouted] > 0 } {
-  set grt_figures [concat $grt_figures [time_on_global_routes fresh]]
-}
-global_route -start_incremental
-step_done fresh_global_route
+step_done clock_edits
 
 # ELECTRICAL REPAIR
 # The guides that the detailed router saved do not form connected trees for
@@ -79,19 +74,49 @@ repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_
 release_wires
 step_done repair_setup
 
-repair_hold
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 20
+foreach pattern $::flow(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells $pattern]
+}
 freeze_clock_cells 0
 release_wires
 step_done repair_hold
 
 # LEGALIZATION
-lassign [legalize_changed $placed] added resized
+# Only new and resized cells may move: every other placed cell is locked for
+# the placer and released after it.
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $placed $name] } {
+    incr added
+    continue
+  }
+  if { [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
+    incr resized
+    continue
+  }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "$added cells added, $resized resized, [llength $locked] held in place"
 release_wires
 step_done placement
 
 # INCREMENTAL GLOBAL ROUTE
-incremental_global_route congestion
-set grt_figures [concat $grt_figures [time_on_global_routes grt]]
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+
+set grt_figures [time_on_global_routes grt]
 step_done global_route
 
 # SECOND REPAIR ON THE GLOBAL ROUTES
@@ -115,11 +140,37 @@ global_route -start_incremental
 est::set_parasitics_src placement
 freeze_clock_cells 1
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
-repair_hold
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 20
+foreach pattern $::flow(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells $pattern]
+}
 freeze_clock_cells 0
-lassign [legalize_changed $snapshot] added2 resized2
+set added2 0
+set resized2 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $snapshot $name] } {
+    incr added2
+    continue
+  }
+  if { [dict get $snapshot $name] ne [[$inst getMaster] getName] } {
+    incr resized2
+    continue
+  }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 release_wires
-incremental_global_route congestion2
+global_route -end_incremental -congestion_report_file $reports/eco_congestion2.rpt -verbose
 puts "second repair: $added2 cells added, $resized2 resized"
 incr added $added2
 incr resized $resized2

@@ -165,14 +165,19 @@ $(eval $(call back_stage,3_2_chains,scan_stitch.tcl,3_1_global))
 $(eval $(call back_stage,4_1_cts,cts.tcl,3_3_place))
 $(eval $(call back_stage,5_1_grt,global_route.tcl,4_1_cts))
 $(eval $(call back_stage,5_2_route,detail_route.tcl,5_1_grt,$(ROUTE_THREADS)))
-$(eval $(call back_stage,6_final,finish.tcl,5_3_eco))
+$(eval $(call back_stage,6_final,finish.tcl,5_4_reroute))
 
-# The ECO stage takes the wires off the nets routed far round, repairs the
-# routed database on its own extraction, routes the released and changed nets
-# on a fresh global route and then in detail; the final stage reads its
-# output. It also sources the clock and port edits.
+# The ECO stage repairs the routed database on its own extraction and routes
+# the changed nets again; the final stage reads its output. It also sources the
+# clock and port edits.
 $(eval $(call back_stage,5_3_eco,eco.tcl,5_2_route,$(ROUTE_THREADS)))
 $(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
+
+# The reroute stage takes the wires off the ECO stage's nets that are routed
+# far round, gives them the guides of a fresh global route, repairs what is
+# left and routes the changed nets again; the final stage reads its output.
+$(eval $(call back_stage,5_4_reroute,eco_reroute.tcl,5_3_eco,$(ROUTE_THREADS)))
+$(FLOW_DIR)/5_4_reroute.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
 
 # The tree stage and the global route share the clock procedures, and the
 # global route balances the leaves with the ECO stage's clock edits.
@@ -185,12 +190,13 @@ scan-phases: $(FLOW_DIR)/3_2_chains.odb
 	tclsh $(FLOW_SCRIPTS)/scan_phases.tcl $(FLOW_DIR)/3_2_chains.txt > $(FLOW_DIR)/scan_chains.tcl
 	mv $(FLOW_DIR)/scan_chains.tcl $(PROJECT_DIR)/constraints/scan_chains.tcl
 
-.PHONY: chains cts global-route route eco final scan-phases check-chains
+.PHONY: chains cts global-route route eco reroute final scan-phases check-chains
 chains: $(FLOW_DIR)/3_2_chains.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+reroute: $(FLOW_DIR)/5_4_reroute.odb
 final: $(FLOW_DIR)/6_final.odb
 
 check-chains: $(FLOW_DIR)/3_2_chains.odb $(FLOW_DIR)/settings.tcl

@@ -53,3 +53,6 @@ named by its title in the last column.
    "Reroute stage stopped at its global route, hold margins 10 and 5", "929751c, tree of ac179a4, flow of dbb7eb8, ECO of 989a323, reroute of 983231c", "reroute global route", "-1.4 (global routes)", "-2.5 (global routes)", "+0.6 (global routes, FF)", "0", "--", "--", "Reroute stage on the ECO stage"
    "Same, reroute stage to the end and final", "929751c, tree of ac179a4, flow of dbb7eb8, ECO of 989a323, reroute of 983231c", "GDS (reroute route clean in 7 passes)", "-11.5 (sign-off)", "-22.6 (sign-off)", "+3.7 (sign-off, every mode)", "0", "0 router, routing check pass, LVS pass, DRC not finished", "not read", "Reroute stage on the ECO stage"
    "Sub-tree balance stop, plain and incremental edit", "flow of fa2a71f", "global route (make balance-stop-bad)", "--", "--", "--", "--", "--", "--", "Reroute stage on the ECO stage"
+   "Seventh database, rebuilt from a clean checkout on a new machine", "929751c, flow of fa2a71f", "global route", "-24.3", "-100", "-31.8", "0", "--", "--", "Seventh routed database: the ECO stage with one detailed route"
+   "Seventh database, routed (8 passes)", "929751c, flow of fa2a71f", "detailed route", "-53.7 (ECO extraction)", "-1,869 (ECO extraction)", "-25.0 (ECO extraction)", "0", "0 router", "--", "Seventh routed database: the ECO stage with one detailed route"
+   "Seventh database, one-route ECO stage of 78214ad and final (dropped)", "929751c, flow of fa2a71f, ECO of 78214ad", "GDS", "-453.7 (sign-off)", "-55,742 (sign-off)", "-4.0 (sign-off, FF)", "0", "0 router, DRC pass, LVS pass", "not read", "Seventh routed database: the ECO stage with one detailed route"

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323), its reroute stage (983231c) and the final stage, judged by sign-off groups, each with its own output folder (Reroute stage on the ECO stage). Placement, grid, macros, routing, power, IR drop, parasitics, LVS and the logic checks pass; hold is met in every mode at every corner; setup at SS in func and bist misses by 11.5 ps at 5 endpoints (TNS -22.6 ps), all in the L2 link's slot path into the miss tables; slew misses at 84 pins at SS, and the skew target (197.7 ps) misses. The clocks and DRC groups and the shift drop check did not finish on that database before the machine was shut down, and the database was lost with it; on the ECO stage's output before the reroute stage, DRC passed and the clocks check passed 35 of 41 items (64 port registers more than 46.9 ps from the mean arrival at SS). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
+The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323), its reroute stage (983231c) and the final stage, judged by sign-off groups, each with its own output folder (Reroute stage on the ECO stage). Placement, grid, macros, routing, power, IR drop, parasitics, LVS and the logic checks pass; hold is met in every mode at every corner; setup at SS in func and bist misses by 11.5 ps at 5 endpoints (TNS -22.6 ps), all in the L2 link's slot path into the miss tables; slew misses at 84 pins at SS, and the skew target (197.7 ps) misses. The clocks and DRC groups and the shift drop check did not finish on that database before the machine was shut down, and the database was lost with it; on the ECO stage's output before the reroute stage, DRC passed and the clocks check passed 35 of 41 items (64 port registers more than 46.9 ps from the mean arrival at SS). A rebuild from a clean checkout of fa2a71f (seventh routed database) tried an ECO stage with one detailed route in place of the ECO and reroute stages; its routed result read setup -453.7 ps at SS, so it was dropped and the flow is back at fa2a71f's stages (Seventh routed database: the ECO stage with one detailed route). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -58,7 +58,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make -j2 test` | the test command, which CI runs: the bench, mutants and coverage through `signoff`, synthesis and global placement, `signoff run --early` on the placed database, the floorplan check with its failure on a damaged database, and the ECO stage's SPEF copy script on a small case and a cut-off one (`make check-spef-drop`) |
 | `make bench`, `make mutants`, `make coverage` | one function check alone, through `signoff` |
 | `make model` | the Murphi models (outside CI; about ten minutes on four threads) |
-| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
+| `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make reroute`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the project's own checks below (hours; outside CI); `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make scan-shift`, `make mbist-netlist`, `make reset-x` | the Icarus runs of the final netlist: scan shift through all chains, MBIST, four-state reset |
 | `make check-skew`, `make check-shares`, `make check-ir-shift` | skew and phase offsets, SLVT and hold-buffer shares with utilization, and static drop in shift, on the final database with sign-off's parasitics |
@@ -67,8 +67,9 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make check-views` | the views against each other: LEF size, pins, layers and sides against the DEF and the GDS, netlist ports against the LEF, the chain order against the netlist's scan connections, and each Liberty arc against flat timing of the netlist at the same corner (within 1% or 2 ps) |
 | `make check-views-bad`, `make check-views-bad-liberty` | the view check on a LEF with one pin on the wrong edge and on a slow model with one setup arc 30 ps too large, passing only when the check fails |
 | `make handoff-sims` | scan shift, MBIST and the four-state reset simulation on the hand-off netlist and chain order |
-| `make eco` | the ECO stage on the routed database: extraction; the wires off every signal net over 20 um routed at more than three times its span (twice where its driver's setup slack is under 20 ps) and a fresh global route for them, which routes only the nets without wires; buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold (with `scan_en` free) repair; an incremental global route on the fresh route's state; a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction; and one detailed route of every released and changed net. `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
+| `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, the incremental global route, a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction, and the changed nets routed again; `make reroute` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its detour count and timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
 | `make balance-stop-bad` | the global route stage's sub-tree balance with its edit routed by a second plain global_route, which must stop with FLW-0121, and with the stage's incremental route, which must not stop; both pass on the balance fix's global route stage (Reroute stage on the ECO stage) |
+| `make reroute` | the reroute stage after the ECO stage: nets routed at more than three times their span (twice where the driver's setup slack is under 20 ps) lose their wires and take guides from a global route of their own, then slew, setup and hold (with `scan_en` free) are repaired on the extraction, and the changed nets are routed again; `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its timing in `reports/reroute_summary.txt` (Reroute stage on the ECO stage) |
 | `make late-ready-credit` | the bench's `+test=late_ready` in Verilator: the L2 partner raises `l2_req_ready` late and answers the first request at once, and every return credit must come back; it fails on the RTL (a start-up credit and a beat's credit share a cycle and one is lost) and stays as a listed miss in `signoff/pending` |
 | `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
