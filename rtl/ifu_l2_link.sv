@@ -40,6 +40,11 @@ module ifu_l2_link #(
   output logic                                    mark_all,
 
   // Slot announcement
+  output logic                                    next_slot_valid,
+  output logic [1:0]                              next_slot_bank,
+  output logic [1:0]                              next_slot_kind,
+  output logic [2:0]                              next_slot_entry,
+  output logic                                    next_slot_half,
   output logic                                    slot_valid,
   output logic [1:0]                              slot_bank,
   output logic [1:0]                              slot_kind,
@@ -401,12 +406,13 @@ module ifu_l2_link #(
 
   // RETURN CREDITS
   // Four start-up credits follow the first sampled l2_req_ready, so the partner may leave reset late.
+  // A beat that leaves takes the cycle's credit pulse, and the start-up count then waits a cycle.
   logic       ready_seen_q;
   logic [2:0] startup_count_q;
   logic       startup_pulse;
   logic       credit_q;
 
-  assign startup_pulse = (ready_seen_q | l2_req_ready) & (startup_count_q != 3'd0);
+  assign startup_pulse = (ready_seen_q | l2_req_ready) & (startup_count_q != 3'd0) & ~leave;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -672,6 +678,12 @@ module ifu_l2_link #(
       end
     end
   end
+
+  assign next_slot_valid = next_valid;
+  assign next_slot_bank  = next_bank;
+  assign next_slot_kind  = next_kind;
+  assign next_slot_entry = next_entry;
+  assign next_slot_half  = next_half;
 
   assign slot_valid = slot_valid_q;
   assign slot_bank  = slot_bank_q;

@@ -37,6 +37,11 @@ module ifu_miss_table #(
   output logic [255:0]                       line_half,
 
   // Slots and re-entries
+  input  logic                               next_slot_valid,
+  input  logic [1:0]                         next_slot_bank,
+  input  logic [1:0]                         next_slot_kind,
+  input  logic [2:0]                         next_slot_entry,
+  input  logic                               next_slot_half,
   input  logic                               slot_valid,
   input  logic [1:0]                         slot_bank,
   input  logic [1:0]                         slot_kind,
@@ -195,23 +200,69 @@ module ifu_miss_table #(
     new_waiter.half  = c_half;
   end
 
+  // SLOT COPY
+  // The table keeps its own copy of the announced slot, loaded from the scheduler's next slot and from
+  // its own view, so that the claims start from registers beside the pool and not from the slot
+  // register across the block.
+  logic         next_here;
+  logic         next_claim;
+  logic [7:0]   next_cus;
+  logic         slot_claim_q;
+  logic         slot_pop_q;
+  logic         slot_second_q;
+  logic [2:0]   slot_entry_q;
+  logic         slot_half_q;
+  logic [7:0]   slot_cus_q;
+  logic [MISS_ENTRIES-1:0][1:0][7:0] view_cus_q;
+
+  assign next_here  = next_slot_valid & (next_slot_bank == 2'(BANK));
+  assign next_claim = next_here & (next_slot_kind != KIND_REENTRY);
+
+  // The scheduler takes a claiming slot's CU set from this view, so the same entry and half give it here.
+  always_comb begin
+    next_cus = 8'd0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (next_slot_entry == 3'(entry) && next_slot_half == half[0]) begin
+          next_cus = view_cus_q[entry][half];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      slot_claim_q  <= 1'b0;
+      slot_pop_q    <= 1'b0;
+      slot_second_q <= 1'b0;
+      slot_entry_q  <= 3'd0;
+      slot_half_q   <= 1'b0;
+      slot_cus_q    <= 8'd0;
+    end else begin
+      slot_claim_q  <= next_claim;
+      slot_pop_q    <= next_here & (next_slot_kind == KIND_REENTRY);
+      slot_second_q <= next_claim & (next_slot_kind == KIND_SECOND);
+      slot_entry_q  <= next_slot_entry & {3{next_claim}};
+      slot_half_q   <= next_slot_half & next_claim;
+      slot_cus_q    <= next_cus & {8{next_claim}};
+    end
+  end
+
   // WAITER CLAIMS
   // A slot takes one waiter per announced CU, preferring waiters that an earlier slot passed over.
-  logic               slot_here;
   logic               claiming;
   logic               popping;
   logic [WAITERS-1:0] candidate;
   logic [WAITERS-1:0] selected;
   logic [7:0]         claim_cus;
 
-  assign slot_here = slot_valid & (slot_bank == 2'(BANK));
-  assign claiming  = slot_here & (slot_kind != KIND_REENTRY);
-  assign popping   = slot_here & (slot_kind == KIND_REENTRY);
+  assign claiming = slot_claim_q;
+  assign popping  = slot_pop_q;
 
   always_comb begin
     for (int waiter = 0; waiter < WAITERS; waiter++) begin
-      candidate[waiter] = claiming & waiter_valid_q[waiter] & (waiter_q[waiter].entry == slot_entry)
-                          & (waiter_q[waiter].half == slot_half) & slot_cus[waiter_q[waiter].cu];
+      candidate[waiter] = claiming & waiter_valid_q[waiter] & (waiter_q[waiter].entry == slot_entry_q)
+                          & (waiter_q[waiter].half == slot_half_q) & slot_cus_q[waiter_q[waiter].cu];
     end
   end
 
@@ -288,7 +339,7 @@ module ifu_miss_table #(
   assign in_flight = (t_slot ? entry_onehot(t_entry) : '0)
                    | (c_slot ? entry_onehot(c_entry) : '0)
                    | (d_slot ? entry_onehot(d_entry) : '0)
-                   | (claiming ? entry_onehot(slot_entry) : '0);
+                   | (claiming ? entry_onehot(slot_entry_q) : '0);
   assign release_entry = entry_valid_q & second_done_q & ~has_waiter & ~pinned & ~in_flight;
 
   // ENTRY STATE
@@ -300,7 +351,7 @@ module ifu_miss_table #(
   assign fill_here       = fill_valid & (fill_bank == 2'(BANK));
   assign fill_onehot     = fill_here ? entry_onehot(fill_entry) : '0;
   assign allocate_onehot = allocate ? entry_onehot(free_entry) : '0;
-  assign claim_onehot    = claiming ? entry_onehot(slot_entry) : '0;
+  assign claim_onehot    = claiming ? entry_onehot(slot_entry_q) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -342,7 +393,7 @@ module ifu_miss_table #(
           if (fill_onehot[entry] && fill_half) begin
             half1_q[entry] <= 1'b1;
           end
-          if (claim_onehot[entry] && slot_kind == KIND_SECOND) begin
+          if (claim_onehot[entry] && slot_second_q) begin
             second_done_q[entry] <= 1'b1;
           end
           if (install_first && c_entry == 3'(entry)) begin
@@ -438,7 +489,6 @@ module ifu_miss_table #(
   // pool by one edge.
   logic [MISS_ENTRIES-1:0][1:0][7:0] view_cus;
   logic [MISS_ENTRIES-1:0][1:0]      view_ready;
-  logic [MISS_ENTRIES-1:0][1:0][7:0] view_cus_q;
   logic [MISS_ENTRIES-1:0][1:0]      view_ready_q;
 
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_view
@@ -559,6 +609,13 @@ module ifu_miss_table #(
         else $error("bank %0d two open entries for one line", BANK);
       assert (!claiming || claim_cus == slot_cus)
         else $error("bank %0d slot without a waiter for an announced CU", BANK);
+      assert (claiming == (slot_valid && slot_bank == 2'(BANK) && slot_kind != KIND_REENTRY))
+        else $error("bank %0d slot copy differs from the announced slot", BANK);
+      assert (popping == (slot_valid && slot_bank == 2'(BANK) && slot_kind == KIND_REENTRY))
+        else $error("bank %0d re-entry copy differs from the announced slot", BANK);
+      assert (!claiming || (slot_entry_q == slot_entry && slot_half_q == slot_half && slot_cus_q == slot_cus
+                            && slot_second_q == (slot_kind == KIND_SECOND)))
+        else $error("bank %0d slot copy holds another entry, half, kind or CU set", BANK);
       assert (!fill_here || (entry_valid_q & ~pending_q & fill_onehot) != '0)
         else $error("bank %0d fill for an entry that did not request it", BANK);
       assert (!fill_here || ((fill_half ? half1_q : half0_q) & fill_onehot) == '0)
