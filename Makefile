@@ -13,7 +13,7 @@ SIGNOFF_FLAGS ?=
 # The flow is listed first because synthesis, global placement and the early
 # run on its database make the longest path. The function checks, coverage
 # among them, take the other job slot of make -j2 beside synthesis.
-test: flow-ci function early check-floorplan check-floorplan-bad check-spef-drop
+test: flow-ci function early check-floorplan check-floorplan-bad check-spef-drop late-ready-credit
 	@echo "$(words $^) passed, 0 failed"
 
 # FUNCTION

@@ -404,10 +404,4 @@ clocks                   not finished on the reroute stage's output; on the ECO 
 clock_skew               197.7 ps within ``clk`` and 73.8 to 197.7 ps within the shift phases,
                          target under 80 ps; phase offsets pass (Reroute stage on the ECO stage);
                          best so far 105.9 ps (ECO stage in the flow)
-late_ready_credit        the L2 link loses one return credit when the IFU first samples
-                         ``l2_req_ready`` high at edge 63 or later and the partner sends a beat on
-                         its first start-up credit; ``make late-ready-credit`` fails on the RTL.
-                         Until the RTL is fixed, the partner should raise ``l2_req_ready`` before
-                         edge 63 after ``rst_n`` or hold its first beat until the four start-up
-                         credits have arrived
 ======================== ===========================================================================

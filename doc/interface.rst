@@ -185,22 +185,25 @@ until it is out of reset and counting credits. Count edges from edge 0, the firs
 edge that samples ``rst_n`` high. The IFU ignores ``l2_req_ready`` at edges 0 and 1.
 At the first edge E from edge 2 on that samples ``l2_req_ready`` high, whether or
 not ``l2_req_valid`` is high, the IFU sets ``l2_rsp_credit`` high for the four
-cycles that start at edges E to E + 3. Later changes of ``l2_req_ready`` do not
-affect these four.
+cycles that start at edges E to E + 3. A cycle in which a beat leaves the return
+buffer carries that beat's credit instead, and the start-up credits left move one
+cycle later, so every credit has a cycle of its own. Later changes of
+``l2_req_ready`` do not affect the start-up credits.
 
 ===================================== ==================================================
 Release order                         Start-up credits
 ===================================== ==================================================
 L2 partner first, ``l2_req_ready``    high in the cycles that start at edges 2 to 5
 high at edge 2
-IFU first, ``l2_req_ready`` first     high in the cycles that start at edges E to E + 3
-sampled high at edge E > 2
+IFU first, ``l2_req_ready`` first     high in the cycles that start at edges E to E + 3,
+sampled high at edge E > 2            or E to E + 4 when a beat leaves at E + 3
 ===================================== ==================================================
 
 The partner counts one credit per cycle of ``l2_rsp_credit`` high. The credit of a
 beat that the partner sends with a start-up credit is returned in a cycle of its own,
-after the four, in either release order and however late E is. A beat sent with the
-first start-up credit is sampled at E + 2 at the earliest. If it is sampled before
+in either release order and however late E is. A beat sent with the
+first start-up credit is sampled at E + 2 at the earliest, and it can leave within the
+four start-up cycles (at E + 3) only when E is 63 or later. If it is sampled before
 the tag clear after reset has ended, it waits in the buffer and leaves at edge 66.
 ``trst_n`` plays no part in the start-up, so the order of the ``rst_n`` and ``trst_n``
 releases does not change it.
@@ -709,8 +712,8 @@ reference model also check in all runs that the ports are closed at each edge wh
 carries data that the rule under Data returned allows, that ``l2_req`` stays stable
 until taken, names the bank of its line and reuses no open id, that no second
 ``l2_req`` breaks the rule under Line requests, that the return credits are
-conserved, with the four start-up credits in consecutive cycles after
-``l2_req_ready`` was sampled high, and that ``err_tag_parity``, ``bist_done`` and
+conserved, with the first four credits after ``l2_req_ready`` was sampled high in
+consecutive cycles, and that ``err_tag_parity``, ``bist_done`` and
 ``bist_fail`` stay low unless a test expects them.
 
 .. list-table::
@@ -759,8 +762,9 @@ conserved, with the four start-up credits in consecutive cycles after
    * - The start-up credits with ``l2_req_ready`` first sampled high at edges 61 to
        64, 70 to 72 and 90, a beat sent on the first start-up credit
      - ``+test=late_ready`` (``run_late_ready``), run by ``make late-ready-credit``
-       and not by sign-off's bench check. It fails on the RTL at edges 63, 64, 71,
-       72 and 90, where a beat's credit falls in a start-up cycle and is lost.
+       and by CI, not by sign-off's bench check. It failed on the RTL of 929751c
+       at edges 63, 64, 71, 72 and 90, where a beat's credit fell in a start-up
+       cycle and was lost, and passes since 3cded8f.
 
 The testbench does not check these rules:
 

@@ -249,6 +249,22 @@ control registers and clear while ``rst_sync_n`` is low. They run on their miss
 table's sub-tree and the slot register on the L2 link's, so the path between them
 crosses sub-trees (see Clock tree).
 
+Each miss table keeps its own copy of the announced slot. At the edge that loads
+the scheduler's slot register, the table loads from the scheduler's next slot
+whether the slot claims waiters in this bank (a first, second or leftover slot of
+this bank), whether it is this bank's re-entry, whether it is a second slot, and
+its entry and half, and it loads the slot's CU set from its own view register at
+that entry and half. For a claiming slot the scheduler's CU set is exactly that
+view entry, so the copy equals the announcement; three assertions in the miss
+table compare the two every cycle (the claim and re-entry flags, and under a claim
+the entry, half, kind and CU set). The claims, the in-flight test and the second
+slot's bookkeeping read the copy, so the path from the slot register across the
+block into the waiter pool is gone. Only the 8 bits of the next slot's valid, bank,
+kind, entry and half cross the block, one cycle earlier, where they have the most
+margin; the CU set never crosses. The copy adds 15 flops per bank (RTL 3cded8f).
+The slot register itself still drives the arbiters' withholding, the banks'
+stage-A place and the responses.
+
 Counted from the edge f that writes the last beat of a line into its line buffer,
 the entry's first install slot is announced at f + 2 at the earliest and its second
 at f + 3. Slot 1 answers the waiters of half 0 that joined by edge f, and slot 2
@@ -572,10 +588,12 @@ Setup is met in func, capture and bist, and hold in every mode, shift included.
 Size and area
 =============
 
-At ``MISS_ENTRIES`` = 2 the full RTL of 929751c synthesizes to 55,525 logic cells
-and 14,934 flops in 8,856 um² of cells with the project's ORFS settings (CI's
-synthesis of dc8a17c, run record "Grant loop from registered requests"). That is
-11% over the specification's estimate of about 50,000 cells. Logic cells leave out
+At ``MISS_ENTRIES`` = 2 the full RTL of 3cded8f synthesizes to 55,166 logic cells
+and 14,994 flops in 8,826 um² of cells with the project's ORFS settings (the
+rebuild's synthesis, run record "Slot copy in the miss tables"). That is 10% over
+the specification's estimate of about 50,000 cells. The slot copy added 60 flops
+and took 359 cells out of the claim logic against 929751c (55,525 cells and 14,934
+flops, run record "Grant loop from registered requests"). Logic cells leave out
 buffers and tie cells. The registered fill select of bb433d0 took 1,467 cells out
 of the fill multiplexers and added 19 flops (54,360 cells and 14,894 flops, the
 fourth routed database), and the registered grant loop added 1,165 cells and 40
@@ -724,12 +742,12 @@ Sizes and margins
 Cell area and core outline
 --------------------------
 
-- Synthesized cells: 55,525 logic cells and 14,934 flops take 8,856 um² at
-  ``MISS_ENTRIES`` = 2 (ORFS synthesis of 929751c, before scan flops and repair).
+- Synthesized cells: 55,166 logic cells and 14,994 flops take 8,826 um² at
+  ``MISS_ENTRIES`` = 2 (ORFS synthesis of 3cded8f, before scan flops and repair).
 - Scan flops: all flops but the six of the two synchronizers and the phase counter
   become ``SDFHx1`` (0.3645 um²) in place of ``DFFHQNx1`` (0.2916 um²), which adds
-  14,928 x 0.0729 = about 1,088 um².
-- Cells before clock tree and repair: about 9,944 um².
+  14,988 x 0.0729 = about 1,093 um².
+- Cells before clock tree and repair: about 9,919 um².
 - Macros: 8 x 1,404.5 + 4 x 234.1 = 12,172 um².
 - Core at 48%: the freeze netlist's cells took about 9,850 um², and (9,850 + 12,172) / 0.48 = about 45,900 um², which at 1.6:1 is about
   271 x 169 um. At RTL freeze (b154945) the floorplan script computed the outline
@@ -1028,6 +1046,14 @@ from synthesis. Three changes were made under that rule: 648c4f1 (the miss
 tables' waiter view registered, for the slot scheduler's path across the block),
 bb433d0 (the fill select registered in stage T and a BIST select per bank, for
 the data macros' write data) and 929751c (the stage A grant loop started from
-registered requests, for the queue gates' enables). The fifth and sixth routed
-databases are of 929751c, the RTL of the current flow. The outline
+registered requests, for the queue gates' enables). The fifth, sixth and seventh
+routed databases are of 929751c. The outline
 (core of 271.3 x 170.6 um, die of 275.6 x 175.0 um) is fixed with it.
+
+A fourth change, 3cded8f, gave each miss table its own copy of the announced slot
+(see Slot scheduler), since sign-off's slack on the reroute stage's output still
+failed setup at SS by 11.5 ps on the slot register into the waiter claims, and held
+back the L2 link's start-up credit for a cycle in which a beat leaves, since
+``make late-ready-credit`` lost a return credit (see the interface specification,
+L2 credits). The seventh routed database is of 929751c; every stage from synthesis
+reruns on 3cded8f.

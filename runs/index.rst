@@ -56,3 +56,4 @@ named by its title in the last column.
    "Seventh database, rebuilt from a clean checkout on a new machine", "929751c, flow of fa2a71f", "global route", "-24.3", "-100", "-31.8", "0", "--", "--", "Seventh routed database: the ECO stage with one detailed route"
    "Seventh database, routed (8 passes)", "929751c, flow of fa2a71f", "detailed route", "-53.7 (ECO extraction)", "-1,869 (ECO extraction)", "-25.0 (ECO extraction)", "0", "0 router", "--", "Seventh routed database: the ECO stage with one detailed route"
    "Seventh database, one-route ECO stage of 78214ad and final (dropped)", "929751c, flow of fa2a71f, ECO of 78214ad", "GDS", "-453.7 (sign-off)", "-55,742 (sign-off)", "-4.0 (sign-off, FF)", "0", "0 router, DRC pass, LVS pass", "not read", "Seventh routed database: the ECO stage with one detailed route"
+   "Synthesis and placement with the slot copy, four threads (work copy)", "3cded8f against 929751c", "detailed placement", "0.0 (slot into waiter 82.7, was 36.3)", "0", "--", "--", "--", "--", "Slot copy in the miss tables"

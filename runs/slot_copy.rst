@@ -1,0 +1,100 @@
+Slot copy in the miss tables
+============================
+
+Sign-off's slack group on the reroute stage's output (RTL 929751c) failed setup at
+SS in func and bist in one class only::
+
+    func and bist setup -11.5 ps at SS (5 endpoints, TNS -22.6 ps)
+    u_l2_link.slot_cus -> g_bank[*].u_miss.waiter_valid_q / waiter_old_q
+    capture register clocked 29.6 ps before its launch register (432.5 and 402.9 ps)
+
+The path starts at the L2 link's slot register at the west of the centre and ends in
+the waiter pool of each bank, up to bank 3 at the east edge, after the slot decode,
+the per-CU selection of the lowest or older waiter and the waiter update. It has
+been the worst real path since the first placement (-113 ps on ideal wires). The
+same RTL also lost a return credit in ``make late-ready-credit``::
+
+    late ready: a return credit was lost when l2_req_ready was first sampled high at edges 63 64 71 72 90
+    BENCH FAIL: 5 errors
+
+Change (3cded8f)
+----------------
+
+Each miss table now loads its own copy of the slot at the edge that loads the slot
+register: a claim flag, a re-entry flag, a second-slot flag, the entry and the half
+from the scheduler's next slot, and the CU set from its own view register at that
+entry and half. For a claiming slot the scheduler's CU set is that view entry, so
+only the valid, bank, kind, entry and half (8 bits) cross the block, a cycle earlier.
+The claims, the in-flight test and the second slot's bookkeeping read the copy.
+Three assertions compare the copy with the announcement every cycle.
+
+The start-up pulse of the return credits is gated by the leaving beat, so a beat
+that leaves in a start-up cycle takes that cycle's credit and the start-up count
+waits a cycle.
+
+We considered loading the copy's CU set from the scheduler's ``next_cus``, but its
+D side had 159.5 ps at placement before the wire across the block, and the wire on
+the old path took about 137 ps. We also considered computing each waiter's match a
+cycle early, but that path would include the waiter written at the same edge from
+the tag macro, already one of the tighter paths.
+
+Checks on the change
+--------------------
+
+Run in a work copy of f6b2bdc with the change applied, four threads each:
+
+=========================== ======================== ========================
+Check                       929751c                  3cded8f
+=========================== ======================== ========================
+``make bench``              14 of 14, 4.0 hits per   14 of 14, 4.0 hits per
+                            cycle, latency 7         cycle, latency 7
+``make mutants``            27 of 30, 19 of 20       27 of 30, 19 of 20
+``make coverage``           763 lines, 296 branches  784 of 784 lines, 300 of
+                            (100%)                   300 branches
+``make model``              8 of 8                   8 of 8 (the models do not
+                                                     read the RTL)
+``make late-ready-credit``  fails at 5 edges         passes (5 or 6 credits
+                                                     back of 5 or 6 owed at
+                                                     every edge)
+Logic cells, flops          55,525, 14,934           55,166, 14,994
+=========================== ======================== ========================
+
+The summary lines of the ten bench runs (cycles, fetches accepted and answered per
+CU and per bank, line requests, fills, beats, parity pulses) are the same on both
+RTLs. The copies' assertions held in every run. No formal equivalence of the two
+tops was run.
+
+The mutant draw changed with the netlist. Its survivors are the two of the record
+"Bench and mutants" (the clock root's phase gate 2, and the miss table's in-flight
+term, here bit 2 of the delivery's entry, which is always 0 at two entries), the
+``done_count_q[3]`` and ``queue_count_q == 2'd1`` survivors of "Grant loop from
+registered requests", with two further mutants proved equivalent. No new test was
+written for them.
+
+Placement
+---------
+
+Both RTLs were placed in the work copy with every stage at four threads, so these
+placements are not the flow's own. Setup slack at SS with ideal clocks and placement
+parasitics, from ``report_checks`` on each ``3_3_place.odb``:
+
+==== ============================== ==============================
+Bank Slot register into the waiter  Copy into the waiter flags
+     flags, 929751c (valid / old)   (3cded8f), valid / old
+==== ============================== ==============================
+0    50.0 / 36.3 ps                 82.7 / 95.7 ps
+1    99.0 / 85.1 ps                 126.3 / 105.9 ps
+2    75.5 / 63.4 ps                 106.5 / 117.6 ps
+3    60.4 / 48.8 ps                 149.1 / 178.2 ps
+==== ============================== ==============================
+
+The copies' own D side had 110.5 ps at worst (bank 0's free entry through the
+re-entry pick into bank 3's claim flag). The waiter flags are now limited by their
+own tag macro (48.8 ps at worst, bank 2), which gains the macro clock's lead once
+the tree is built. Three link-local and port endpoints whose logic did not change
+moved in the placement and ended near zero before repair (``grant_hold`` 1.7 ps,
+``reentry_hold`` 7.5 ps, port 6 ``credit_q`` 7.1 ps); both placements end with no
+violation after repair.
+
+Not run here: the routed slack of the change, its hold, and the skew between the
+copies' sub-trees. These come from the rebuild of every stage on 3cded8f.

@@ -16,9 +16,9 @@ The design is **not signed off**. The latest sign-off figures are from the route
 | Hold in every mode at SS and FF | met in every mode at SS, TT and FF (worst +3.7 ps), with the ECO and reroute stages | Reroute stage on the ECO stage |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 929751c; of the four survivors, two are those of Bench and mutants and two are new (one equivalent, one unreached), all listed in their records | Grant loop from registered requests |
-| Coverage: 90% of lines and branches | 100% and 100% (763 lines, 296 branches on 929751c), two exclusions with reasons | Grant loop from registered requests |
-| About 50,000 cells | 55,525 logic cells and 14,934 flops at synthesis of 929751c, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Grant loop from registered requests; Cell count by unit |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 3cded8f; the four survivors are those of Bench and mutants and of Grant loop from registered requests (one proved equivalent, one unreached), all listed in their records | Slot copy in the miss tables |
+| Coverage: 90% of lines and branches | 100% and 100% (784 lines, 300 branches on 3cded8f), two exclusions with reasons | Slot copy in the miss tables |
+| About 50,000 cells | 55,166 logic cells and 14,994 flops at synthesis of 3cded8f, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Slot copy in the miss tables; Cell count by unit |
 | Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.6% routed with the ECO and reroute stages | `make check-shares`, Reroute stage on the ECO stage |
 | Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run; CI's early run |
 | SLVT at most 35% of cells | 5.9% of 77,541 cells | `make check-shares`, Reroute stage on the ECO stage |
@@ -31,7 +31,7 @@ The design is **not signed off**. The latest sign-off figures are from the route
 | 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist of the balance fix's database with the ECO and reroute stages; the hand-off netlist's runs are from the fifth database | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; Reroute stage on the ECO stage |
 | Hand-off views | built from the fifth final database with the ECO stage; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | ECO stage in the flow |
 
-Every check that is not met stands in `signoff/pending` with its figure, and so does a fault of the RTL that a probe found after the last RTL change: the L2 link can lose a return credit when `l2_req_ready` rises at edge 63 or later and a beat comes back on the first start-up credit (`make late-ready-credit` fails). The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed three times since, each for a class of setup paths named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0) and the stage A grant loop (929751c). The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review and Grant loop review).
+Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed four times since, each for a reason named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0), the stage A grant loop (929751c), and each miss table's copy of the announced slot with the start-up credit held back a cycle in which a beat leaves (3cded8f), for the slot path into the miss tables and for a return credit that `make late-ready-credit` showed lost when `l2_req_ready` rose at edge 63 or later. The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review, Grant loop review and Slot copy review).
 
 ## Layout of the repository
 
@@ -55,7 +55,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 
 | Command | What it does |
 |---|---|
-| `make -j2 test` | the test command, which CI runs: the bench, mutants and coverage through `signoff`, synthesis and global placement, `signoff run --early` on the placed database, the floorplan check with its failure on a damaged database, and the ECO stage's SPEF copy script on a small case and a cut-off one (`make check-spef-drop`) |
+| `make -j2 test` | the test command, which CI runs: the bench, mutants and coverage through `signoff`, synthesis and global placement, `signoff run --early` on the placed database, the floorplan check with its failure on a damaged database, and the ECO stage's SPEF copy script on a small case and a cut-off one (`make check-spef-drop`), and `make late-ready-credit` |
 | `make bench`, `make mutants`, `make coverage` | one function check alone, through `signoff` |
 | `make model` | the Murphi models (outside CI; about ten minutes on four threads) |
 | `make synth`, `make floorplan`, `make global-place`, `make chains`, `make place`, `make place-report`, `make place-modes`, `make cts`, `make global-route`, `make route`, `make eco`, `make reroute`, `make final` | the flow stage by stage; each stage reads the database of the one before from `build/flow/` and reruns only when an input's content changes |
@@ -70,7 +70,7 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make eco` | the ECO stage on the routed database: extraction, buffers on `tclk` and the unbuffered inputs, leaf drivers sized for clock slew, slew, setup and hold repair, the incremental global route, a second setup and hold repair with the rerouted nets on their global routes and the rest on the extraction, and the changed nets routed again; `make reroute` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its detour count and timing on the global routes in `reports/eco_summary.txt`. The leaves are balanced on the global routes only (see Fifth routed database, section The ECO stage) |
 | `make balance-stop-bad` | the global route stage's sub-tree balance with its edit routed by a second plain global_route, which must stop with FLW-0121, and with the stage's incremental route, which must not stop; both pass on the balance fix's global route stage (Reroute stage on the ECO stage) |
 | `make reroute` | the reroute stage after the ECO stage: nets routed at more than three times their span (twice where the driver's setup slack is under 20 ps) lose their wires and take guides from a global route of their own, then slew, setup and hold (with `scan_en` free) are repaired on the extraction, and the changed nets are routed again; `make final` reads its output. `ECO_STOP=global_route` stops it before the detailed route, with its timing in `reports/reroute_summary.txt` (Reroute stage on the ECO stage) |
-| `make late-ready-credit` | the bench's `+test=late_ready` in Verilator: the L2 partner raises `l2_req_ready` late and answers the first request at once, and every return credit must come back; it fails on the RTL (a start-up credit and a beat's credit share a cycle and one is lost) and stays as a listed miss in `signoff/pending` |
+| `make late-ready-credit` | the bench's `+test=late_ready` in Verilator: the L2 partner raises `l2_req_ready` late and answers the first request at once, and every return credit must come back; part of `make test`. It failed on the RTL of 929751c (a start-up credit and a beat's credit shared a cycle and one was lost) and passes since 3cded8f |
 | `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
