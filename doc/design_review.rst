@@ -974,3 +974,138 @@ all in the documents.
        port state and make two arbiters grant one port, in test only.
      - None
      - Holds. The interface asks for ``rst_n`` before functional traffic.
+
+Slot copy review
+----------------
+
+The slot copy of 3cded8f and the start-up credit held back by a leaving beat (plan
+sections Slot scheduler and RTL freeze) were reviewed from the requirements and the
+changed plan alone. Sixteen cases were raised. Two faults were in the plan (the
+source of the copy and the field widths) and are fixed there; the rest hold on the
+RTL or stay open as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 42
+
+   * - Case
+     - Description
+     - Severity
+     - Disposition and covering run
+   * - R-S1
+     - The plan did not say that the copy loads exactly what the slot register
+       loads. A copy taken before a qualifier (reset, the invalidate's stop of
+       slots, the re-entry rule) would claim a slot that was never announced.
+     - Minor
+     - Fixed in the plan (Slot scheduler). The copy loads the scheduler's
+       ``next_valid``, ``next_bank``, ``next_kind``, ``next_entry`` and
+       ``next_half``, the nets that the slot register loads, and clears with it.
+       The three copy assertions held in the ten bench runs on 3cded8f, among them
+       ``+test=config`` and ``+test=random`` with invalidates during fills (Slot
+       copy in the miss tables). No directed case puts an invalidate at the buffer
+       head in the cycle of a slot pick.
+   * - R-S2
+     - Reset class of the copy's flags.
+     - None
+     - Holds. All 15 flops clear while ``rst_sync_n`` is low, and the assertions
+       are armed whenever it is high. ``+test=reset`` passes on 3cded8f.
+       ``make reset-x`` on the rebuild's final netlist is in the whole sign-off
+       run of 3cded8f.
+   * - R-S3
+     - The copy's D side (view register to the scheduler and back out to the four
+       tables, the re-entry room from the pool, the invalidate stop) has no row in
+       the timing budget, so the margin is not shown.
+     - Minor
+     - At placement with ideal clocks the copies' D side had 110.5 ps at worst and
+       the copy into the waiter flags 82.7 ps (Slot copy in the miss tables). The
+       routed figure comes from the sign-off run of the rebuild on 3cded8f.
+   * - R-S4
+     - Bank 2's copy could be merged with the slot register, since both are on
+       sub-tree 0.
+     - None
+     - Holds. The entry, half and CU set are gated by the bank's own claim, so no
+       copy bit equals a slot register bit. Synthesis of 3cded8f has 14,994 flops,
+       60 more than 929751c, 15 per bank.
+   * - R-S5
+     - Sub-tree of the copy flops. Spread over the four sub-trees, they would make
+       short paths between sub-trees that need hold repair.
+     - None
+     - Holds. The copy is in the miss table, whose clock is its own sub-tree.
+       Fixed in the plan's wording.
+   * - R-S6
+     - What the testbench must check to catch a wrong copy. The assertions are not
+       in the netlist runs, and a fault in the shared next-slot logic moves the copy
+       and the slot register together.
+     - Minor
+     - The CU and reference models check in every run that each response has a
+       fetch of its wave and carries the data that the line allows, and that no
+       fetch is left unanswered, and ``+test=fills`` has late joiners and second
+       waiters of one CU, which take leftover slots. The sign-off mutant draw on
+       3cded8f caught a copy claim flag stuck at 0. The review's four named
+       mutants (CU set of the other half, claim without the bank, second flag from
+       the wrong kind bit, a copy one edge late) were not run.
+   * - R-S7
+     - Assertions in shift and capture, where the copy and the slot register take
+       any value.
+     - None
+     - Holds. ``+test=test_modes`` passes on 3cded8f with the assertions, and the
+       interface asks for ``rst_n`` before functional traffic after test.
+   * - R-S8
+     - Disable, weights, parity inject, MBIST, a second slot after a hold,
+       back-to-back slots of one bank and the leftover pass-over give the copy no
+       new way to differ.
+     - None
+     - Holds. The ten bench runs pass on 3cded8f with the assertions.
+   * - R-S9
+     - Hit latency, hits per cycle and response order.
+     - None
+     - Holds. ``+test=workload`` on 3cded8f gives 4.0 hits per cycle and a latency
+       of 7.
+   * - R-S10
+     - The plan gave the crossing as 8 bits and did not list the copy's fields.
+     - Minor
+     - Fixed in the plan: 9 bits cross (valid 1, bank 2, kind 2, entry 3, half 1),
+       and the copy holds 15 flops per bank.
+   * - R-S11
+     - Configuration packets also return credits, so the hold-back must apply to
+       them.
+     - None
+     - Holds. The hold-back keys on the buffer's ``leave``, which is high for every
+       fill beat and packet that leaves and at the end of an invalidate's or stop's
+       tag clear. ``make late-ready-credit`` sends a packet on the first start-up
+       credit at edges 61 to 64. It failed at 63 and 64 on 929751c and passes on
+       3cded8f.
+   * - R-S12
+     - Consecutive leaves, and the cycle that the hold-back is keyed to.
+     - None
+     - Holds. The start-up pulse is gated in every cycle with a leave, ahead of
+       the credit register, and the start-up count moves only on a pulse. The
+       rounds at edges 70 to 72 and 90 of ``make late-ready-credit`` send a line's
+       two beats back to back on the first credits and pass on 3cded8f. A sweep of
+       the first beat over 0 to 8 cycles after the first credit was not run.
+   * - R-S13
+     - The credit count in both release orders and with each reset alone.
+     - None
+     - Holds. The rule is in the interface specification (Start-up credits), and
+       the L2 model checks in every run that the partner never holds more credits
+       than the buffer's four places less the beats unreturned. ``+test=reset``
+       passes on 3cded8f.
+   * - R-S14
+     - The messages model treats each credit as a message, so it cannot show two
+       credits merged into one cycle of ``l2_rsp_credit``. ``messages_startup``
+       passed with the fault in the RTL.
+     - Minor
+     - Open. The model is unchanged. The bench's L2 model and
+       ``make late-ready-credit`` cover the merge.
+   * - R-S15
+     - How long a start-up credit can be held back.
+     - None
+     - Holds. A credit comes back at the earliest three cycles after it was sent
+       (pulse in cycle c, beat sampled at c + 2, leaving at c + 3), so three credits
+       carry one beat a cycle, and a held credit leaves in the first cycle without a
+       leave. No run records that wait.
+   * - R-S16
+     - Timing of the credit output.
+     - None
+     - Holds. The decision is ahead of the credit register, and ``l2_rsp_credit``
+       is still that register gated by reset.

@@ -250,8 +250,8 @@ table's sub-tree and the slot register on the L2 link's, so the path between the
 crosses sub-trees (see Clock tree).
 
 Each miss table keeps its own copy of the announced slot. At the edge that loads
-the scheduler's slot register, the table loads from the scheduler's next slot
-whether the slot claims waiters in this bank (a first, second or leftover slot of
+the scheduler's slot register, the table loads, from the same nets that the slot
+register loads and with the same reset, whether the slot claims waiters in this bank (a first, second or leftover slot of
 this bank), whether it is this bank's re-entry, whether it is a second slot, and
 its entry and half, and it loads the slot's CU set from its own view register at
 that entry and half. For a claiming slot the scheduler's CU set is exactly that
@@ -259,9 +259,11 @@ view entry, so the copy equals the announcement; three assertions in the miss
 table compare the two every cycle (the claim and re-entry flags, and under a claim
 the entry, half, kind and CU set). The claims, the in-flight test and the second
 slot's bookkeeping read the copy, so the path from the slot register across the
-block into the waiter pool is gone. Only the 8 bits of the next slot's valid, bank,
-kind, entry and half cross the block, one cycle earlier, where they have the most
-margin; the CU set never crosses. The copy adds 15 flops per bank (RTL 3cded8f).
+block into the waiter pool is gone. Only the next slot's valid, bank, kind, entry and
+half (1, 2, 2, 3 and 1 bits) cross the block, one cycle earlier, and the CU set never
+crosses. The copy is a control register on its miss table's sub-tree, cleared while
+``rst_sync_n`` is low, with 15 flops per bank: the claim, re-entry and second-slot
+flags, the entry (3 bits), the half and the CU set (8 bits) (RTL 3cded8f).
 The slot register itself still drives the arbiters' withholding, the banks'
 stage-A place and the responses.
 
