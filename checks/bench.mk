@@ -29,7 +29,7 @@ late-ready-credit:
 		+verilator+error+limit+1000 > $(BENCH_DIR)/late_ready.log 2>&1; \
 	status=$$?; \
 	log=$(BENCH_DIR)/late_ready.log; \
-	grep -E '^(late ready|BENCH)|%(Error|Fatal)' $$log | head -40; \
+	grep -E '^(late ready|BENCH)|%(Error|Fatal)' $$log | head -80; \
 	last=$$(grep -v -E '^(- |FIGURE )' $$log | grep -v '^[[:space:]]*$$' | tail -1); \
 	if [ $$status -ne 0 ]; then \
 		echo "late-ready-credit: the bench exited with status $$status"; exit 1; \

@@ -1081,8 +1081,12 @@ RTL or stay open as stated.
      - Holds. The start-up pulse is gated in every cycle with a leave, ahead of
        the credit register, and the start-up count moves only on a pulse. The
        rounds at edges 70 to 72 and 90 of ``make late-ready-credit`` send a line's
-       two beats back to back on the first credits and pass on 3cded8f. A sweep of
-       the first beat over 0 to 8 cycles after the first credit was not run.
+       two beats back to back on the first credits and pass on 3cded8f. The test
+       now also holds the partner's first beat 0 to 8 cycles past its first chance
+       at edges 63, 70 and 90, with one line's and two lines' beats back to back
+       (28 rounds). All pass on 3cded8f; on a copy of the RTL without the
+       hold-back the rounds held 0 cycles at edges 63 and 90 lose a credit, and the
+       rounds held longer pass, since their beats leave after the start-up cycles.
    * - R-S13
      - The credit count in both release orders and with each reset alone.
      - None

@@ -760,7 +760,10 @@ consecutive cycles, and that ``err_tag_parity``, ``bist_done`` and
    * - A random mix of the above with packets and resets
      - ``+test=random`` with seeds 1 and 2
    * - The start-up credits with ``l2_req_ready`` first sampled high at edges 61 to
-       64, 70 to 72 and 90, a beat sent on the first start-up credit
+       64, 70 to 72 and 90, a beat sent on the first start-up credit; with the IFU
+       released first and ``l2_req_ready`` first sampled high at edges 63, 70 and
+       90, the partner's first beat held 0 to 8 cycles past its first chance, a
+       line's two beats back to back, and two lines' beats back to back at edge 90
      - ``+test=late_ready`` (``run_late_ready``), run by ``make late-ready-credit``
        and by CI, not by sign-off's bench check. It failed on the RTL of 929751c
        at edges 63, 64, 71, 72 and 90, where a beat's credit fell in a start-up

@@ -43,6 +43,8 @@ module ifu_l2_model (
   longint startup_edge = 0;
   bit     startup_reported = 0;
   int     in_transit = 0;
+  longint first_chance_edge = 0;
+  bit     first_beat_sent = 0;
 
   // HANDSHAKE HISTORY
   bit     request_held = 0;
@@ -83,6 +85,8 @@ module ifu_l2_model (
     l2_pending_beats = 0;
     l2_started = 0;
     in_transit = 0;
+    first_chance_edge = 0;
+    first_beat_sent = 0;
     startup_credits = 0;
     startup_reported = 0;
     ready_edge = 0;
@@ -189,6 +193,15 @@ module ifu_l2_model (
     return chosen;
   endfunction
 
+  // The first chance is the first edge at which the partner holds a credit and has a beat or packet to send
+  function automatic bit first_beat_held();
+    if (l2_first_beat_delay == 0 || first_beat_sent)
+      return 0;
+    if (first_chance_edge == 0 && (l2_packets.size() > 0 || pick_beat() >= 0))
+      first_chance_edge = edge_count;
+    return first_chance_edge == 0 || edge_count < first_chance_edge + l2_first_beat_delay;
+  endfunction
+
   function automatic void plan_return();
     int           chosen;
     logic [255:0] junk = random_bits();
@@ -197,7 +210,7 @@ module ifu_l2_model (
     plan_id = junk[5:1];
     plan_beat = junk[6];
     plan_data = random_bits();
-    if (l2_credits == 0)
+    if (l2_credits == 0 || first_beat_held())
       return;
     if (l2_packets.size() > 0) begin
       plan_valid = 1;
@@ -218,6 +231,7 @@ module ifu_l2_model (
     end
     l2_credits--;
     in_transit++;
+    first_beat_sent = 1;
   endfunction
 
   // SAMPLING EDGE

@@ -453,6 +453,7 @@ package ifu_ref_model;
 
   int  l2_ready_percent = 100;
   int  l2_ready_from = 0;        // first edge after rst_n that may sample l2_req_ready high, 0 for any
+  int  l2_first_beat_delay = 0;  // cycles the first beat after the partner's reset waits past its first chance
   int  l2_latency_min = 10;
   int  l2_latency_max = 30;
   int  l2_beat_spread = 4;

@@ -1932,6 +1932,12 @@ module ifu_tb;
   int edges_since_reset = -1;
   int ready_first_edge = -1;
   bit request_at_ready = 0;
+  int first_credit_edge = -1;
+  int first_request_edge = -1;
+  int first_beat_edge = -1;
+  int first_fill_edge = -1;
+  int last_fill_edge = -1;
+  int fill_beats = 0;
 
   // Edges counted from the first that samples rst_n high
   always @(posedge clk) begin
@@ -1939,11 +1945,29 @@ module ifu_tb;
       edges_since_reset = -1;
       ready_first_edge = -1;
       request_at_ready = 0;
+      first_credit_edge = -1;
+      first_request_edge = -1;
+      first_beat_edge = -1;
+      first_fill_edge = -1;
+      last_fill_edge = -1;
+      fill_beats = 0;
     end else begin
       edges_since_reset++;
       if (l2_req_ready && ready_first_edge < 0 && edges_since_reset >= 2) begin
         ready_first_edge = edges_since_reset;
         request_at_ready = l2_req_valid;
+      end
+      if (l2_rsp_credit && first_credit_edge < 0)
+        first_credit_edge = edges_since_reset;
+      if (l2_req_valid && l2_req_ready && first_request_edge < 0)
+        first_request_edge = edges_since_reset;
+      if (l2_rsp_valid && first_beat_edge < 0)
+        first_beat_edge = edges_since_reset;
+      if (l2_rsp_valid && !l2_rsp_kind) begin
+        if (first_fill_edge < 0)
+          first_fill_edge = edges_since_reset;
+        last_fill_edge = edges_since_reset;
+        fill_beats++;
       end
     end
   end
@@ -1951,37 +1975,78 @@ module ifu_tb;
   // The partner holds l2_req_ready low until the IFU's edge E and answers with no latency. Without a waiting request
   // its first beat is the packet it sends after reset. With one, a fetch falls due while rst_n is low, so that it
   // misses at the first edge of cuN_req_ready and its line request can wait on the link at E.
-  task automatic late_ready_round(int ready_edge, bit request_waiting, ref string lost);
-    block_t line = make_block(new_tag(), 5, 0, 0);
-    int     owed;
-    int     waited;
-
+  task automatic late_ready_traffic(int ready_edge, int lines, bit packet_first, int partner_lag);
     l2_ready_from = ready_edge;
-    l2_packet_at_start = !request_waiting;
-    if (request_waiting)
-      fetch(0, line, 5);
-    reset_ifu(10, -3);
-    for (waited = 0; (edges_since_reset < ready_edge + 8 || !quiet()) && waited < 400; waited++)
+    l2_packet_at_start = packet_first;
+    for (int line = 0; line < lines; line++)
+      fetch(line, make_block(new_tag(), 5, line, 0), 5);
+    reset_ifu(10, partner_lag);
+    for (int waited = 0; (edges_since_reset < ready_edge + 8 || !quiet()) && waited < 400; waited++)
       tick();
     tick(16);
+  endtask
 
-    owed = L2_CREDITS + l2_beats_sent - beats_at_reset;
-    $display("late ready: l2_req_ready first sampled high at edge %0d, %0s, %0d credits back of %0d owed",
-             ready_first_edge, request_at_ready ? "line request taken at once" : "no request waiting",
-             l2_credits_back, owed);
+  // Four start-up credits and one for each beat since the reset
+  function automatic bit late_ready_checks(int ready_edge, int lines, int owed);
     if (!quiet())
       fail($sformatf("late ready at edge %0d: traffic did not drain", ready_edge));
     if (ready_first_edge != ready_edge)
       fail($sformatf("late ready: l2_req_ready was first sampled high at edge %0d, not %0d", ready_first_edge,
                      ready_edge));
     // The fetch taken at edge 67 has had its line request on the link for some cycles by edge 80
-    if (request_waiting && ready_edge >= 80 && !request_at_ready)
+    if (lines > 0 && ready_edge >= 80 && !request_at_ready)
       fail($sformatf("late ready at edge %0d: no line request was waiting", ready_edge));
     if (l2_credits_back != owed) begin
       fail($sformatf("late ready at edge %0d: the L2 partner got back %0d return credits, not %0d (four start-up credits and one for each beat)",
                      ready_edge, l2_credits_back, owed));
-      lost = $sformatf("%s %0d", lost, ready_edge);
+      return 1;
     end
+    return 0;
+  endfunction
+
+  task automatic late_ready_round(int ready_edge, bit request_waiting, ref string lost);
+    int owed;
+
+    late_ready_traffic(ready_edge, request_waiting, !request_waiting, -3);
+    owed = L2_CREDITS + l2_beats_sent - beats_at_reset;
+    $display("late ready: l2_req_ready first sampled high at edge %0d, %0s, %0d credits back of %0d owed",
+             ready_first_edge, request_at_ready ? "line request taken at once" : "no request waiting",
+             l2_credits_back, owed);
+    if (late_ready_checks(ready_edge, request_waiting, owed))
+      lost = $sformatf("%s %0d", lost, ready_edge);
+  endtask
+
+  // The IFU is released 20 cycles ahead of the partner. The partner holds its first beat for some cycles past the
+  // first edge at which it has both a credit and something to send, and the fill beats follow back to back.
+  task automatic late_ready_held_round(int ready_edge, bit packet_first, int lines, int held, ref string lost);
+    int    chance;
+    int    owed;
+    string requests;
+
+    l2_first_beat_delay = held;
+    late_ready_traffic(ready_edge, lines, packet_first, 20);
+    l2_first_beat_delay = 0;
+
+    owed = L2_CREDITS + l2_beats_sent - beats_at_reset;
+    chance = first_credit_edge;
+    if (!packet_first && first_request_edge > chance)
+      chance = first_request_edge;
+    requests = lines == 1 ? $sformatf("line request taken at edge %0d", first_request_edge)
+                          : $sformatf("%0d line requests taken from edge %0d", lines, first_request_edge);
+    if (packet_first)
+      requests = {"packet first, ", requests};
+    $display("late ready: l2_req_ready first sampled high at edge %0d, %0s, first beat sampled at edge %0d (earliest %0d), %0d fill beats at edges %0d to %0d, %0d credits back of %0d owed",
+             ready_first_edge, requests, first_beat_edge, chance + 1, fill_beats, first_fill_edge, last_fill_edge,
+             l2_credits_back, owed);
+
+    if (first_beat_edge != chance + 1 + held)
+      fail($sformatf("late ready at edge %0d: the first beat was sampled at edge %0d, not %0d cycles after the first chance at edge %0d",
+                     ready_edge, first_beat_edge, held + 1, chance));
+    if (fill_beats != 2 * lines || last_fill_edge - first_fill_edge + 1 != fill_beats)
+      fail($sformatf("late ready at edge %0d: %0d fill beats sampled at edges %0d to %0d, not %0d back to back",
+                     ready_edge, fill_beats, first_fill_edge, last_fill_edge, 2 * lines));
+    if (late_ready_checks(ready_edge, lines, owed))
+      lost = $sformatf("%s (edge %0d, held %0d, %0d %0s)", lost, ready_edge, held, lines, lines == 1 ? "line" : "lines");
   endtask
 
   // Edges 61 to 64 straddle the end of the tag clear, before which the first beat waits in the buffer. Edges 70 to
@@ -1989,17 +2054,30 @@ module ifu_tb;
   task automatic run_late_ready();
     int    packet_edges [4] = '{61, 62, 63, 64};
     int    request_edges [4] = '{70, 71, 72, 90};
+    int    held_edges [3] = '{63, 70, 90};
+    bit    held_packet [3] = '{1, 0, 0};
     string lost = "";
+    string held_lost = "";
 
     l2_behaviour(0, 0, 100, ORDER_OLDEST, 0);
     foreach (packet_edges[index])
       late_ready_round(packet_edges[index], 0, lost);
     foreach (request_edges[index])
       late_ready_round(request_edges[index], 1, lost);
+
+    // First beat held 0 to 8 cycles
+    // At edge 63 no line request can be on the link yet, so the packet after the partner's reset goes first.
+    foreach (held_edges[index])
+      for (int held = 0; held <= 8; held++)
+        late_ready_held_round(held_edges[index], held_packet[index], 1, held, held_lost);
+    late_ready_held_round(90, 0, 2, 0, held_lost);
+
     l2_ready_from = 0;
     l2_packet_at_start = 1;
     if (lost != "")
       $display("late ready: a return credit was lost when l2_req_ready was first sampled high at edges%0s", lost);
+    if (held_lost != "")
+      $display("late ready: a return credit was lost with the first beat held in rounds%0s", held_lost);
   endtask
 
   // RUN
