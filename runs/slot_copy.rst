@@ -98,3 +98,30 @@ violation after repair.
 
 Not run here: the routed slack of the change, its hold, and the skew between the
 copies' sub-trees. These come from the rebuild of every stage on 3cded8f.
+
+Eighth routed database
+----------------------
+
+Every stage ran again on 3cded8f from a clean checkout, with the flow of fa2a71f
+(the ECO and reroute stages of 989a323 and 983231c). Stage times: grid 64 s, global
+placement 258 s, detailed placement 100 s, tree 735 s, global route 815 s.
+
+================================ ===================== =====================
+Figure                           Seventh (929751c)     Eighth (3cded8f)
+================================ ===================== =====================
+tree stage setup WNS / TNS, SS   0.0 / 0.0 ps          -1.2 / -1.3 ps
+tree stage hold WNS at FF        -7.6 ps               +3.1 ps
+tree stage hold cells            5,763                 5,294
+skew within ``clk``, tree stage  111.1 ps              74.0 ps
+global route stage setup WNS     -24.3 ps              -14.9 ps
+global route stage setup TNS     -100.2 ps             -119.3 ps
+global route stage hold at FF    -31.8 ps              -9.1 ps
+skew, global route stage         133.5 ps              67.3 ps
+overflow                         0                     0
+================================ ===================== =====================
+
+The skews are the stages' own figures on estimated parasitics. The first global
+route gave sub-tree means of 454.3, 443.4, 446.3 and 438.5 ps, so the stage
+inserted no root buffer. After its repair the five worst paths that the stage
+reports at SS run from the tag macros into the miss tables' clock gates (-14.9 ps,
+bank 1's line places); the stage's report lists no more.
