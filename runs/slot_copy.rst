@@ -125,3 +125,23 @@ route gave sub-tree means of 454.3, 443.4, 446.3 and 438.5 ps, so the stage
 inserted no root buffer. After its repair the five worst paths that the stage
 reports at SS run from the tag macros into the miss tables' clock gates (-14.9 ps,
 bank 1's line places); the stage's report lists no more.
+
+The route stage ended with no marker after its passes (46,147, 8,249, 6,697, 378,
+41 and then 4, 4 and 0 markers) in 3,066 s. The ECO stage ran in 5,944 s, 5,354 s
+of it in the detailed route, which stopped twice on DRT-1231 (a miss table line
+flop's D pin and a port input flop's SI pin) and ended clean on its third attempt.
+
+==================================== =================== ===================
+ECO stage, SS unless named           before (extraction) after (extraction)
+==================================== =================== ===================
+setup WNS / TNS                      -65.0 / -2,838.5 ps -75.8 / -520.3 ps
+hold WNS at SS / FF                  -3.3 / -19.8 ps     +6.2 / +4.4 ps
+slew violations (flow's count)       450                 74
+cells added, resized                 --                  1,116, 168
+nets rerouted                        --                  989
+==================================== =================== ===================
+
+On its global routes after the second repair the ECO stage read setup 0.0 ps and
+hold -9.1 ps. The worst paths after its detailed route run from bank 0's
+``rsp_mask[3]`` into port 3's return register (-75.8 ps), the class of nets routed
+far round that the reroute stage takes up.
