@@ -145,3 +145,25 @@ On its global routes after the second repair the ECO stage read setup 0.0 ps and
 hold -9.1 ps. The worst paths after its detailed route run from bank 0's
 ``rsp_mask[3]`` into port 3's return register (-75.8 ps), the class of nets routed
 far round that the reroute stage takes up.
+
+The reroute stage ran in 1,944 s. It released 115 nets routed far round and took
+them with fresh guides, added 11 cells, and routed 153 nets clean in one attempt.
+On its global routes after repair it read setup 0.0 ps and hold -1.7 ps at FF.
+
+==================================== =================== ===================
+Reroute stage, SS unless named       before (extraction) after (extraction)
+==================================== =================== ===================
+setup WNS / TNS                      -75.8 / -520.3 ps   -70.6 / -398.1 ps
+hold WNS at SS / FF                  +6.2 / +4.4 ps      +5.9 / +5.0 ps
+slew violations (flow's count)       74                  59
+==================================== =================== ===================
+
+The five failing endpoints of its report all run from bank 0's ``rsp_mask[3]`` into
+port 3's return register. On the worst (``q[49]``) the launch clock arrives at
+434.7 ps and the capture clock at 356.3 ps, so the capture register, which drives
+port 3's response outputs, is clocked 78.4 ps ahead of its launch register. Its data
+path spends 874 ps from the clock pin to D through four placement buffers from
+the bank to the middle of the block and an OA22 at 163.4 ps behind a slew
+buffer. The slot copy's paths are not among the reported failures.
+
+.. image:: img/route_eighth.png
