@@ -1017,8 +1017,11 @@ RTL or stay open as stated.
        the timing budget, so the margin is not shown.
      - Minor
      - At placement with ideal clocks the copies' D side had 110.5 ps at worst and
-       the copy into the waiter flags 82.7 ps (Slot copy in the miss tables). The
-       routed figure comes from the sign-off run of the rebuild on 3cded8f.
+       the copy into the waiter flags 82.7 ps (Slot copy in the miss tables). In the
+       whole sign-off run of the eighth routed database (3cded8f), ``make classes``
+       on sign-off's SS parasitics puts the 18 failing setup endpoints of func in
+       six classes, none from or into a copy, so the copy's paths meet setup at SS.
+       No budget row was added to the plan.
    * - R-S4
      - Bank 2's copy could be merged with the slot register, since both are on
        sub-tree 0.

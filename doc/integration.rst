@@ -377,31 +377,24 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. Sign-off last judged the routed database of the
-balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8)
-with the flow's ECO stage (989a323) and reroute stage (983231c), in groups:
-placement, grid, macros, routing, power, IR drop, parasitics, LVS and the logic
-checks pass; hold passes in every mode; setup, slew and the skew target miss;
-the clocks and DRC groups did not finish on it (Reroute stage on the ECO
-stage). The final stage reads the reroute stage's output. Every open item of the
-sign-off stands below with its latest figure, and the best earlier one where it
-differs.
+The block is not signed off. The whole sign-off run of the eighth routed database
+(RTL 3cded8f, the flow's ECO and reroute stages, ``make signoff`` on a clean
+checkout) meets every item but two: setup at SS in func and bist, and slew. Hold
+passes in every mode at every corner, every item of the clocks group passes (port
+registers within 46.9 ps of the mean, clock pin slew at most 60 ps at TT), though
+the group failed on a stale open-item row that has since been removed, and the skew within ``clk`` and each shift phase is under 80 ps (run
+record "Slot copy in the miss tables"). The hand-off views come from the same
+final database. Every open item of the sign-off stands below.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -11.5 ps at SS (5 endpoints, TNS -22.6 ps), all from
-                         the L2 link's slot registers into the miss tables, whose capture register
-                         is clocked 29.6 ps before its launch register; hold met in every mode
-                         (Reroute stage on the ECO stage)
-electrical               84 pins over the slew limit at SS, 79 at TT and 88 at FF, worst 0.452 ns
-                         at SS; clock gate SE pins on ``scan_en`` at 0.431 ns at FF (Reroute stage
-                         on the ECO stage)
-clocks                   not finished on the reroute stage's output; on the ECO stage's output,
-                         whose clock wires it keeps, 64 of 3,681 port registers more than 46.9 ps
-                         from the mean at SS (worst 57.7 ps), 36 at TT and 16 at FF; clock pin slew
-                         and the tclk tree pass (35 of 41 items) (ECO stage on the balance fix)
-clock_skew               197.7 ps within ``clk`` and 73.8 to 197.7 ps within the shift phases,
-                         target under 80 ps; phase offsets pass (Reroute stage on the ECO stage);
-                         best so far 105.9 ps (ECO stage in the flow)
+slack                    func and bist setup -70.6 ps at SS (18 and 17 endpoints, TNS -398.1 and
+                         -388.7 ps), worst from the banks' ``rsp_mask`` into port 3's return
+                         register, which is clocked 78.4 ps ahead of its launch register; further
+                         classes from the L2 link's ``slot_valid`` into the port queue gates and
+                         the banks' T request registers (-20.0 ps at worst); TT and FF met; hold
+                         met in every mode (worst +4.2 ps)
+electrical               58 pins over the slew limit at SS, 52 at TT and 53 at FF, worst 0.599 ns
+                         at SS on the D pins of one bit of a line buffer in bank 3
 ======================== ===========================================================================

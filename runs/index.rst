@@ -57,3 +57,5 @@ named by its title in the last column.
    "Seventh database, routed (8 passes)", "929751c, flow of fa2a71f", "detailed route", "-53.7 (ECO extraction)", "-1,869 (ECO extraction)", "-25.0 (ECO extraction)", "0", "0 router", "--", "Seventh routed database: the ECO stage with one detailed route"
    "Seventh database, one-route ECO stage of 78214ad and final (dropped)", "929751c, flow of fa2a71f, ECO of 78214ad", "GDS", "-453.7 (sign-off)", "-55,742 (sign-off)", "-4.0 (sign-off, FF)", "0", "0 router, DRC pass, LVS pass", "not read", "Seventh routed database: the ECO stage with one detailed route"
    "Synthesis and placement with the slot copy, four threads (work copy)", "3cded8f against 929751c", "detailed placement", "0.0 (slot into waiter 82.7, was 36.3)", "0", "--", "--", "--", "--", "Slot copy in the miss tables"
+   "Eighth database, tree and global route", "3cded8f, flow of fa2a71f", "global route", "-14.9", "-119", "-9.1", "0", "--", "--", "Slot copy in the miss tables"
+   "Eighth database, routed, ECO stage of 989a323 and reroute stage of 983231c", "3cded8f, flow of fa2a71f", "GDS (route clean; ECO route clean on its third attempt; reroute clean on its first)", "-70.6 (sign-off)", "-398 (sign-off)", "+4.2 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,289", "Slot copy in the miss tables"

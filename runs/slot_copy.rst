@@ -166,4 +166,73 @@ path spends 874 ps from the clock pin to D through four placement buffers from
 the bank to the middle of the block and an OA22 at 163.4 ps behind a slew
 buffer. The slot copy's paths are not among the reported failures.
 
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=12`` on the clean checkout of 3cded8f
+took 52 minutes, and the project's own checks ran after it::
+
+    OPEN  slack        94 of 96 items passed
+            fail setup/func/SS: -0.0706 ns, g_bank[0].u_bank.rsp_mask[3]$_SDFF_PN0_/QN to
+                 g_port[3].u_xbar.u_return.q[49]$_DFF_P_/D; 18 of 34108 endpoints miss, by 0.3981 ns in all
+            fail setup/bist/SS: -0.0706 ns, same path; 17 of 33848 endpoints miss, by 0.3887 ns in all
+    OPEN  electrical   13 of 25 items passed (slew: 58 pins over at SS, 52 at TT, 53 at FF)
+    FAIL  clocks       41 of 42 items passed
+            fail pending/*: nothing fails under the pending row sastamala_ifu:clocks: remove the row
+    SIGNOFF FAIL sastamala_ifu (not signed off): 25 passed; failed: clocks; open: slack, electrical
+    PASS skew clk: 69.7 ps over 14990 flops (arrivals 375.0 to 444.7, mean 411.6), limit under 80 ps
+    PASS drop VDD: 0.51% (3.23 mV) at the worst phase's power, 0.64% at 1.25 times
+    SCAN PASS: 32 of 32 chains
+    MBIST PASS: bist_done after 2567 cycles, bist_fail all zero on 12 macros
+    RESET PASS: no control output unknown after either reset
+
+Every clocks item passed, among them the port registers (at most 29.7 ps from the
+mean at SS, limit 46.9 ps) and the clock pin slew (55.7 ps at TT, limit 60 ps), so
+the pending row for clocks was removed, and so was the skew row, since
+``make check-skew`` passes within ``clk`` and all four shift phases (66.3, 57.1,
+64.5 and 56.3 ps) with the phase offsets at 2,457.8 to 2,521.6 ps. The verdict of
+the recorded run is therefore FAIL on a stale row, not on a figure.
+
+``make classes STAGE=6_final MODE=func`` on sign-off's SS parasitics puts the 18
+failing setup endpoints of func in six classes:
+
+===== ======== =============================================================
+Count Worst    Class
+===== ======== =============================================================
+8     -70.6 ps banks' ``rsp_mask`` into the port return registers
+3     -20.0 ps ``u_l2_link.slot_valid`` into the port queue tail gates' enables
+2     -7.1 ps  ``u_l2_link.slot_valid`` into the port queue head gates' enables
+2     -6.5 ps  ``u_l2_link.slot_valid`` into the banks' T request registers
+1     -9.5 ps  fill select into a data macro's write data
+1     -8.3 ps  port 6's ``aged`` into a queue tail gate's enable
+1     -4.7 ps  ``pending_q`` into the link's request address
+===== ======== =============================================================
+
+No path from or into the miss tables' slot copy fails. The slot class that failed
+by 11.5 ps on 929751c is gone, and the worst class is now the response path from
+the banks to the port return registers, whose capture clock comes through the
+return register's clock gate clone 78.4 ps ahead of the launch. That clock lead,
+not the data path alone, is what the next fix must address.
+
+======================== ===================== =====================
+Sign-off figure          Reroute stage on the  Eighth database,
+                         balance fix (929751c) 3cded8f, whole run
+======================== ===================== =====================
+setup at SS, func        -11.5 ps (5)          -70.6 ps (18)
+hold, worst mode         +3.7 ps               +4.2 ps
+slew pins at SS          84                    58
+clocks group             not finished          every item passes
+skew within ``clk``      197.7 ps              69.7 ps
+workload drop VDD / VSS  pass                  1.60% / 1.49%
+DRC                      not finished          pass
+LVS                      pass                  pass
+======================== ===================== =====================
+
+The hand-off views were built from the same final database. ``make check-views``
+passes 15 items (LEF, DEF and GDS sizes and pins, netlist ports, 32 chains with
+14,988 scan flops, and 7,004 Liberty arcs at each corner against flat timing), and
+``make handoff-sims`` passes scan shift, MBIST and the four-state reset on the
+hand-off netlist. ``signoff run --release`` was not run, since the run did not pass.
+
 .. image:: img/route_eighth.png

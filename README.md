@@ -2,34 +2,34 @@
 
 The Sastamala IFU is the instruction cache that the eight compute units (CUs) of one GPU shader array share. It holds 32 KB in four banks of 8 KB, with 64-byte lines interleaved across the banks at 64 bytes, and returns one 32-byte fetch per bank per cycle. Each bank has 2-way tags with parity in one 64x64 register file and data in two 256x128 single-port macros, so the block carries twelve SRAM macros. Misses to one line are merged in a per-bank miss table, and a credited L2 link carries line requests out and fills and configuration packets back. The block is built in ASAP7 at 1,067 MHz (0.937 ns) and signed off flat as `sastamala_ifu`, in four modes: `func`, `shift`, `capture` and `bist`.
 
-![Routed layout of the balance fix's database with the ECO and reroute stages](runs/img/route_reroute.png)
+![Routed layout of the eighth database with the ECO and reroute stages](runs/img/route_eighth.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The latest sign-off figures are from the routed database of the balance fix (RTL 929751c, tree stage of ac179a4, global route stage of dbb7eb8, routed with no marker) with the flow's ECO stage (989a323), its reroute stage (983231c) and the final stage, judged by sign-off groups, each with its own output folder (Reroute stage on the ECO stage). Placement, grid, macros, routing, power, IR drop, parasitics, LVS and the logic checks pass; hold is met in every mode at every corner; setup at SS in func and bist misses by 11.5 ps at 5 endpoints (TNS -22.6 ps), all in the L2 link's slot path into the miss tables; slew misses at 84 pins at SS, and the skew target (197.7 ps) misses. The clocks and DRC groups and the shift drop check did not finish on that database before the machine was shut down, and the database was lost with it; on the ECO stage's output before the reroute stage, DRC passed and the clocks check passed 35 of 41 items (64 port registers more than 46.9 ps from the mean arrival at SS). A rebuild from a clean checkout of fa2a71f (seventh routed database) tried an ECO stage with one detailed route in place of the ECO and reroute stages; its routed result read setup -453.7 ps at SS, so it was dropped and the flow is back at fa2a71f's stages (Seventh routed database: the ECO stage with one detailed route). No whole `signoff run` has been made since the first routed database, whose figures `runs/signoff.csv` still holds. Each figure names its run record in `runs/`.
+The design is **not signed off**. The figures below are from one whole `make signoff` on a clean checkout of 3cded8f, the eighth routed database: every stage from synthesis, a route with no marker, the flow's ECO stage (989a323), its reroute stage (983231c) and the final stage (run record Slot copy in the miss tables). `runs/signoff.csv` holds that run's figures. Setup at SS in func and bist misses by 70.6 ps at 18 endpoints (TNS -398.1 ps), and 58 pins at SS are over the slew limit; these are the two open rows of `signoff/pending`. Everything else passes: hold in every mode at every corner, the clocks group (tree, clock pin slew, port registers within 46.9 ps of the mean), skew within `clk` and each shift phase under 80 ps, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function checks and the logic checks, and every own check. The run's verdict was SIGNOFF FAIL, because `signoff/pending` still held a clocks row under which nothing failed; that row is removed, so the open rows now name exactly what fails. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -11.5 ps (5 endpoints, TNS -22.6 ps), capture and shift met, on the balance fix's database with the ECO and reroute stages, the best so far; -98.4 ps (26 endpoints) with the ECO stage alone | Reroute stage on the ECO stage; ECO stage on the balance fix |
-| Hold in every mode at SS and FF | met in every mode at SS, TT and FF (worst +3.7 ps), with the ECO and reroute stages | Reroute stage on the ECO stage |
-| Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | First sign-off run, bench check |
-| Uncontended hit latency: at most 7 cycles | 7 | First sign-off run, bench check |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -70.6 ps (18 and 17 endpoints, TNS -398.1 and -388.7 ps) in six classes, worst from the banks' `rsp_mask` into port 3's return register, clocked 78.4 ps ahead of its launch; capture and shift met; the slot path into the miss tables, the worst before 3cded8f, no longer fails | Slot copy in the miss tables |
+| Hold in every mode at SS and FF | met in every mode at SS, TT and FF (worst +4.2 ps, shift at FF) | Slot copy in the miss tables |
+| Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | Slot copy in the miss tables, bench check |
+| Uncontended hit latency: at most 7 cycles | 7 | Slot copy in the miss tables, bench check |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on 3cded8f; the four survivors are those of Bench and mutants and of Grant loop from registered requests (one proved equivalent, one unreached), all listed in their records | Slot copy in the miss tables |
 | Coverage: 90% of lines and branches | 100% and 100% (784 lines, 300 branches on 3cded8f), two exclusions with reasons | Slot copy in the miss tables |
 | About 50,000 cells | 55,166 logic cells and 14,994 flops at synthesis of 3cded8f, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Slot copy in the miss tables; Cell count by unit |
-| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.6% routed with the ECO and reroute stages | `make check-shares`, Reroute stage on the ECO stage |
+| Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan, 53.3% routed | `make check-shares`, Slot copy in the miss tables |
 | Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check | First sign-off run; CI's early run |
-| SLVT at most 35% of cells | 5.9% of 77,541 cells | `make check-shares`, Reroute stage on the ECO stage |
-| Skew under 80 ps within clk and each phase | 197.7 ps within clk; 91.3, 103.5, 197.7 and 73.8 ps within the four shift phases, with sign-off's SS parasitics, balance fix's database with the ECO and reroute stages; the best so far is 105.9 ps (fifth database with an ECO balance, ECO stage in the flow) | `make check-skew`, Reroute stage on the ECO stage |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | pass (2,507.9 ps from phase 0 to phase 1) on the reroute stage's output; 2,471.8 to 2,518.6 ps on the ECO stage's | `make check-skew`, Reroute stage on the ECO stage; ECO stage on the balance fix |
-| Hold buffers under 8% of cell area | 5.50% (6,695 cells) | `make check-shares`, Reroute stage on the ECO stage |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload: sign-off's ir group passes on the reroute stage's output (SRAM power estimated); shift 0.58% and 0.53% at 1.25 times on the ECO stage's output (`make check-ir-shift`, pass), not finished on the reroute stage's; workload 1.65% on VDD and 1.57% on VSS on the ECO stage's output | Reroute stage on the ECO stage; ECO stage on the balance fix |
-| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router, the ECO and reroute stages' routes too; sign-off's routing check passes, grid on M8 and M9 | Reroute stage on the ECO stage |
-| DRC and LVS | LVS passes (black-box SRAMs, no device extraction in the kit) on the reroute stage's output, where DRC did not finish; DRC passes (258 rules) on the balance fix's database with and without the ECO stage, as on the fifth | Reroute stage on the ECO stage; ECO stage on the balance fix |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 466 to 467 flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after reset, on the final netlist of the balance fix's database with the ECO and reroute stages; the hand-off netlist's runs are from the fifth database | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Fifth routed database; Reroute stage on the ECO stage |
-| Hand-off views | built from the fifth final database with the ECO stage; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | ECO stage in the flow |
+| SLVT at most 35% of cells | 6.2% of 75,985 cells | `make check-shares`, Slot copy in the miss tables |
+| Skew under 80 ps within clk and each phase | 69.7 ps within `clk` over 14,990 flops; 66.3, 57.1, 64.5 and 56.3 ps within the four shift phases, with sign-off's SS parasitics | `make check-skew`, Slot copy in the miss tables |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,457.8 to 2,521.6 ps | `make check-skew`, Slot copy in the miss tables |
+| Hold buffers under 8% of cell area | 4.80% (5,785 cells) | `make check-shares`, Slot copy in the miss tables |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.60% on VDD and 1.49% on VSS (sign-off's ir group, SRAM power estimated); shift 0.64% and 0.71% at 1.25 times (`make check-ir-shift`) | Slot copy in the miss tables |
+| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router, the ECO and reroute stages' routes too; sign-off's routing check passes, grid on M8 and M9 | Slot copy in the miss tables |
+| DRC and LVS | DRC passes (0 violations) and LVS passes (black-box SRAMs, no device extraction in the kit) | Slot copy in the miss tables |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains with 14,988 scan flops; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after either reset, on the final and on the hand-off netlist | `make scan-shift`, `make mbist-netlist`, `make reset-x`, `make handoff-sims`, Slot copy in the miss tables |
+| Hand-off views | built from the eighth final database; `make check-views` passes (LEF, DEF, GDS, netlist, chains, and 7,004 Liberty arcs at each corner against flat timing) | Slot copy in the miss tables |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed four times since, each for a reason named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0), the stage A grant loop (929751c), and each miss table's copy of the announced slot with the start-up credit held back a cycle in which a beat leaves (3cded8f), for the slot path into the miss tables and for a return credit that `make late-ready-credit` showed lost when `l2_req_ready` rose at edge 63 or later. The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review, Grant loop review and Slot copy review).
 
