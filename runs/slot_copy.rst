@@ -171,7 +171,7 @@ Whole sign-off run
 ------------------
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` on the clean checkout of 3cded8f
-took 52 minutes, and the project's own checks ran after it::
+and the project's own checks after it took 52 minutes together::
 
     OPEN  slack        94 of 96 items passed
             fail setup/func/SS: -0.0706 ns, g_bank[0].u_bank.rsp_mask[3]$_SDFF_PN0_/QN to
