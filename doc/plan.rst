@@ -1057,5 +1057,5 @@ A fourth change, 3cded8f, gave each miss table its own copy of the announced slo
 failed setup at SS by 11.5 ps on the slot register into the waiter claims, and held
 back the L2 link's start-up credit for a cycle in which a beat leaves, since
 ``make late-ready-credit`` lost a return credit (see the interface specification,
-L2 credits). The seventh routed database is of 929751c; every stage from synthesis
-reruns on 3cded8f.
+L2 credits). The seventh routed database is of 929751c, and the eighth, rebuilt from
+synthesis, is of 3cded8f, the RTL of the current flow.
