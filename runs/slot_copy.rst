@@ -192,7 +192,9 @@ mean at SS, limit 46.9 ps) and the clock pin slew (55.7 ps at TT, limit 60 ps), 
 the pending row for clocks was removed, and so was the skew row, since
 ``make check-skew`` passes within ``clk`` and all four shift phases (66.3, 57.1,
 64.5 and 56.3 ps) with the phase offsets at 2,457.8 to 2,521.6 ps. The verdict of
-the recorded run is therefore FAIL on a stale row, not on a figure.
+the recorded run is therefore FAIL on a stale row, not on a figure. The clocks
+group alone, run again with the new open-item file into its own output folder,
+gave ``PASS  clocks  41 of 41 items passed, 4023 s``.
 
 ``make classes STAGE=6_final MODE=func`` on sign-off's SS parasitics puts the 18
 failing setup endpoints of func in six classes:

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The figures below are from one whole `make signoff` on a clean checkout of 3cded8f, the eighth routed database: every stage from synthesis, a route with no marker, the flow's ECO stage (989a323), its reroute stage (983231c) and the final stage (run record Slot copy in the miss tables). `runs/signoff.csv` holds that run's figures. Setup at SS in func and bist misses by 70.6 ps at 18 endpoints (TNS -398.1 ps), and 58 pins at SS are over the slew limit; these are the two open rows of `signoff/pending`. Everything else passes: hold in every mode at every corner, the clocks group (tree, clock pin slew, port registers within 46.9 ps of the mean), skew within `clk` and each shift phase under 80 ps, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function checks and the logic checks, and every own check. The run's verdict was SIGNOFF FAIL, because `signoff/pending` still held a clocks row under which nothing failed; that row is removed, so the open rows now name exactly what fails. Each figure names its run record in `runs/`.
+The design is **not signed off**. The figures below are from one whole `make signoff` on a clean checkout of 3cded8f, the eighth routed database: every stage from synthesis, a route with no marker, the flow's ECO stage (989a323), its reroute stage (983231c) and the final stage (run record Slot copy in the miss tables). `runs/signoff.csv` holds that run's figures. Setup at SS in func and bist misses by 70.6 ps at 18 endpoints (TNS -398.1 ps), and 58 pins at SS are over the slew limit; these are the two open rows of `signoff/pending`. Everything else passes: hold in every mode at every corner, the clocks group (tree, clock pin slew, port registers within 46.9 ps of the mean), skew within `clk` and each shift phase under 80 ps, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function checks and the logic checks, and every own check. The run's verdict was SIGNOFF FAIL, because `signoff/pending` still held a clocks row under which nothing failed; that row is removed, and the clocks group alone, run again with the new file, passes 41 of 41 items. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
