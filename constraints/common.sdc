@@ -22,11 +22,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
 # PORT CLOCKS
-# The reset and test inputs count from port_clock. The data ports count from each clock in
-# data_port_clocks (default port_clock), one set of delays per clock, so that in shift mode a
-# port that reaches registers on several phases is timed against each phase's own arrival.
+# The test inputs count from port_clock's mean arrival, the resets from its ideal edge (RESETS below). The
+# data ports count from each clock in data_port_clocks (default port_clock), one set of delays per clock, so
+# that in shift mode a port that reaches registers on several phases is timed against each phase's own arrival.
 set outside [at_mean_arrival $port_clock]
-set tclk_outside [at_mean_arrival tclk]
 if {![info exists data_port_clocks]} {
   set data_port_clocks [list $port_clock]
 }
@@ -36,14 +35,19 @@ foreach data_port_clock $data_port_clocks {
 }
 
 # RESETS
+# The timer follows no path through a flop's preset or clear arc unless told to. The assertion bounds below run
+# through the synchronizers' SETN and RESETN to QN, so they reach the port gates and registers behind them.
+set ::sta_preset_clear_arcs_enabled 1
+
 # rst_n asserts asynchronously through its synchronizer into every register and port gate.
-# Bound that spread to one clk cycle, and leave its release to the synchronizer's own timing.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# Bound that spread to one clk cycle from the pin, and leave its release to the synchronizer's own timing. The
+# bound ignores clock latency, so the input delay counts from the clock's ideal edge rather than the mean arrival.
+set_input_delay -clock $port_clock 0 [get_ports rst_n]
 set_max_delay 937 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# trst_n asserts asynchronously into the phase counter and gates, bounded to one tclk cycle likewise.
-set_input_delay {*}$tclk_outside 0 [get_ports trst_n]
+# trst_n asserts asynchronously into the phase counter and gates, bounded to one tclk cycle from the pin likewise.
+set_input_delay -clock tclk 0 [get_ports trst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

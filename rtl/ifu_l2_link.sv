@@ -310,12 +310,13 @@ module ifu_l2_link #(
         end
       end
       BIST_DRAIN: begin
-        // The stop packet has already left, so this sweep ends as the one after reset does.
-        if (bist_drained && state_d == BIST_DRAIN && cancel_q) begin
+        // The choice counts a stop or start that leaves at this edge too. The stop has left by the drain's end, so
+        // this sweep ends as the one after reset does.
+        if (bist_drained && state_d == BIST_DRAIN && ((cancel_q & ~resume_d) | cancel_d)) begin
           sweep_start = 1'b1;
           state_d     = CLEAR_SWEEP;
         end
-        if (bist_drained && state_d == BIST_DRAIN && !cancel_q) begin
+        if (bist_drained && state_d == BIST_DRAIN && !((cancel_q & ~resume_d) | cancel_d)) begin
           start_d = 1'b1;
           state_d = BIST_RUN;
         end
@@ -334,7 +335,18 @@ module ifu_l2_link #(
   logic [3:0] disable_q;
   logic [3:0] inject_q;
 
-  assign invalidate_waiting = (beat_valid_d & beat_invalidate_q) != 4'd0
+  // The stored flags count only for places that hold a beat before this edge and keep it; the beat arriving now is
+  // judged from the link itself, since its place may still hold an earlier occupant's flag.
+  logic [3:0] beat_stay;
+
+  always_comb begin
+    beat_stay = beat_valid_q;
+    if (leave) begin
+      beat_stay[beat_read_q] = 1'b0;
+    end
+  end
+
+  assign invalidate_waiting = (beat_stay & beat_invalidate_q) != 4'd0
                             | (l2_rsp_valid & l2_rsp_kind & (l2_rsp_data[3:0] == OPCODE_INVALIDATE));
 
   always_ff @(posedge clk) begin

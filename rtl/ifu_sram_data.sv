@@ -60,9 +60,10 @@ module ifu_sram_data (
   );
 
   // COMPARE
-  // The expected bit follows the operation by one edge, so it meets the read data that the macro latched.
+  // The expected bit follows the operation by one edge, so it meets the read data that the macro latched. Only a read
+  // that reached the macro, with the select set as it was taken, is compared.
   always_ff @(posedge clk) begin
-    check_q <= op_check_q;
+    check_q <= op_check_q & bist_select;
     ebit_q  <= op_ebit_q;
   end
 
