@@ -26,6 +26,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # data ports count from each clock in data_port_clocks (default port_clock), one set of delays per clock, so
 # that in shift mode a port that reaches registers on several phases is timed against each phase's own arrival.
 set outside [at_mean_arrival $port_clock]
+set tclk_outside [at_mean_arrival tclk]
 if {![info exists data_port_clocks]} {
   set data_port_clocks [list $port_clock]
 }
