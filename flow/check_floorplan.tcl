@@ -267,38 +267,37 @@ result [expr { $measured > 0 && $worst <= $phase_share_limit }] phase_balance \
   "$measured bump areas of 200 flops or more, worst $worst_area, at most [expr { round(100 * $phase_share_limit) }]% on one phase"
 
 # SCAN CHAINS
-if { $::env(CHAINS) } {
-  set lengths {}
-  foreach bterm [$block getBTerms] {
-    if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName]] } {
-      continue
-    }
-    set net [$bterm getNet]
-    set length 0
-    while { $net ne "NULL" && $length <= [llength $flops] } {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if { $pin eq "SI" } {
-          incr length
-          set next [[[$iterm getInst] findITerm QN] getNet]
-        } elseif { $pin eq "D" && [string match DLL* $master] } {
-          set next [[[$iterm getInst] findITerm Q] getNet]
-        }
-      }
-      set net $next
-    }
-    lappend lengths $length
+set lengths {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName]] } {
+    continue
   }
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set sum [tcl::mathop::+ {*}$lengths]
-  result [expr { [llength $lengths] == 32 && $sum == [llength $flops] && $longest <= 1.05 * $shortest }] chains \
-    "[llength $lengths] chains of $shortest to $longest flops, $sum of [llength $flops] flops"
-} else {
-  puts "INFO chains: not stitched yet, SI pins are tied to scan_in"
+  set net [$bterm getNet]
+  set length 0
+  while { $net ne "NULL" && $length <= [llength $flops] } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if { $pin eq "SI" } {
+        incr length
+        set next [[[$iterm getInst] findITerm QN] getNet]
+      } elseif { $pin eq "D" && [string match DLL* $master] } {
+        set next [[[$iterm getInst] findITerm Q] getNet]
+      }
+    }
+    set net $next
+  }
+  lappend lengths $length
 }
+if { ![llength $lengths] } {
+  set lengths {0}
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set sum [tcl::mathop::+ {*}$lengths]
+result [expr { [llength $lengths] == 32 && $sum == [llength $flops] && $longest <= 1.05 * $shortest }] chains \
+  "[llength $lengths] chains of $shortest to $longest flops, $sum of [llength $flops] flops"
 
 if { $failures > 0 } {
   puts "check_floorplan: $failures failures"

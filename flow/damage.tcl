@@ -32,4 +32,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "moved $moved flops of phase 0 to (20, 20)"
+
+# Cut the first chain after its hundredth flop, for the chain count to catch.
+# A lockup latch on the way passes the chain on from D to Q.
+set net [[$block findBTerm {scan_in[0]}] getNet]
+set flops_passed 0
+while { $flops_passed < 100 } {
+  set next "NULL"
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if { $pin eq "SI" } {
+      set next [[[$iterm getInst] findITerm QN] getNet]
+      incr flops_passed
+    } elseif { $pin eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]] } {
+      set next [[[$iterm getInst] findITerm Q] getNet]
+    }
+  }
+  if { $next eq "NULL" } {
+    error "the chain of scan_in\[0\] ends after $flops_passed flops"
+  }
+  set net $next
+}
+foreach iterm [$net getITerms] {
+  if { [[$iterm getMTerm] getName] eq "SI" } {
+    $iterm disconnect
+    puts "cut the chain of scan_in\[0\] at [[$iterm getInst] getName]"
+    break
+  }
+}
 write_db $::env(OUTPUT_DB)

@@ -106,11 +106,11 @@ $(FLOW_DIR)/reports/place.done: $(call flow_sum,$(FLOW_DIR)/3_3_place.odb $(FLOW
 		|| { tail -30 $(FLOW_LOGS)/3_4_report.log; exit 1; }
 	touch $@
 
-# Chains are checked once CHAINS is 1, which the stitching stage sets. CI
-# places through global placement, which ends legalized, and checks that.
-CHAINS ?= 0
+# CI places through global placement, which ends legalized, and stitches the
+# chains on it. The floorplan check reads that database, chains included.
 PLACED_ODB ?= $(FLOW_DIR)/3_1_global.odb
-FLOOR_CHECK = PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) CHAINS=$(CHAINS) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/check_floorplan.tcl
+CHECKED_ODB = $(FLOW_DIR)/3_2_chains.odb
+FLOOR_CHECK = PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN) $(FLOW_SCRIPTS)/check_floorplan.tcl
 
 .PHONY: synth floorplan global-place place place-report flow-ci check-floorplan check-floorplan-bad
 synth: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/reports/synth_cells.txt
@@ -118,15 +118,15 @@ floorplan: $(FLOW_DIR)/2_6_scan.odb
 global-place: $(FLOW_DIR)/3_1_global.odb
 place: $(FLOW_DIR)/3_3_place.odb
 place-report: $(FLOW_DIR)/reports/place.done
-flow-ci: synth global-place
+flow-ci: synth global-place chains
 
-check-floorplan: $(PLACED_ODB) $(FLOW_DIR)/settings.tcl
+check-floorplan: $(CHECKED_ODB) $(FLOW_DIR)/settings.tcl
 	INPUT_DB=$< $(FLOOR_CHECK) > $(FLOW_LOGS)/check_floorplan.log 2>&1; status=$$?; \
-		grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
+		grep -E '^(PASS|FAIL|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log; exit $$status
 
-# The check must fail on a copy of the placed database with one data macro
-# turned and 600 flops of one phase stacked in one bump area.
-check-floorplan-bad: $(PLACED_ODB) $(FLOW_DIR)/settings.tcl
+# The check must fail on a copy of the stitched database with one data macro
+# turned, 600 flops of one phase stacked in one bump area and one chain cut.
+check-floorplan-bad: $(CHECKED_ODB) $(FLOW_DIR)/settings.tcl
 	INPUT_DB=$< OUTPUT_DB=$(FLOW_DIR)/damaged.odb $(OPENROAD_RUN) $(FLOW_SCRIPTS)/damage.tcl \
 		> $(FLOW_LOGS)/damage.log 2>&1 || { tail -20 $(FLOW_LOGS)/damage.log; exit 1; }
 	@if INPUT_DB=$(FLOW_DIR)/damaged.odb $(FLOOR_CHECK) > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
@@ -134,6 +134,7 @@ check-floorplan-bad: $(PLACED_ODB) $(FLOW_DIR)/settings.tcl
 	fi
 	@grep -E '^FAIL orientation' $(FLOW_LOGS)/check_floorplan_bad.log
 	@grep -E '^FAIL phase_balance' $(FLOW_LOGS)/check_floorplan_bad.log
+	@grep -E '^FAIL chains' $(FLOW_LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan failed on the damaged database, as it must"
 
 # BACK END
@@ -190,7 +191,7 @@ scan-phases: $(FLOW_DIR)/3_2_chains.odb
 	tclsh $(FLOW_SCRIPTS)/scan_phases.tcl $(FLOW_DIR)/3_2_chains.txt > $(FLOW_DIR)/scan_chains.tcl
 	mv $(FLOW_DIR)/scan_chains.tcl $(PROJECT_DIR)/constraints/scan_chains.tcl
 
-.PHONY: chains cts global-route route eco reroute final scan-phases check-chains
+.PHONY: chains cts global-route route eco reroute final scan-phases
 chains: $(FLOW_DIR)/3_2_chains.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
@@ -199,10 +200,6 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 reroute: $(FLOW_DIR)/5_4_reroute.odb
 final: $(FLOW_DIR)/6_final.odb
 
-check-chains: $(FLOW_DIR)/3_2_chains.odb $(FLOW_DIR)/settings.tcl
-	INPUT_DB=$< PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) CHAINS=1 $(BACK_RUN) $(FLOW_SCRIPTS)/check_floorplan.tcl \
-		> $(FLOW_LOGS)/check_chains.log 2>&1; status=$$?; \
-		grep -E '^(FAIL|PASS chains|check_floorplan)' $(FLOW_LOGS)/check_chains.log; exit $$status
 
 # The sub-tree balance must stop (FLW-0121) where its edit misses routes.
 # The bad input is the global route stage's sequence with the balance's edit
