@@ -1387,6 +1387,41 @@ module ifu_tb;
     end
   endtask
 
+  // The fill after an invalidate takes the two places behind it in the return buffer, so four no-op packets then
+  // reach every place, one of them the invalidate's. Each is sampled at the edge that transfers a hit, which must
+  // still take the uncontended 7 cycles, since only an invalidate waiting in the buffer holds grants.
+  task automatic invalidate_place_case();
+    block_t line = make_block(new_tag(), 20, 2, 0);
+    int     errors_before = errors;
+    int     taken;
+    int     waited;
+
+    l2_behaviour(4, 4, 100, ORDER_OLDEST, 0);
+    configure(packet(OPCODE_INVALIDATE));
+    fetch(5, line);
+    drain("invalidate place set-up");
+
+    for (int round = 0; round < 4; round++) begin
+      taken = packets_taken;
+      latency_max = 0;
+      latency_min = 0;
+      measure_latency = 1;
+      send_packet(packet(OPCODE_NOP));
+      fetch(round, {line[38:1], 1'(round % 2)});
+      for (waited = 0; packets_taken == taken && waited < 20; waited++)
+        tick();
+      tick(12);
+      measure_latency = 0;
+      if (latency_max != HIT_LATENCY || latency_min != HIT_LATENCY)
+        fail($sformatf("invalidate place: a hit transferred with beat %0d after an invalidate took %0d cycles, not the uncontended %0d; grants resume once the invalidate leaves the buffer",
+                       round + 3, latency_max, HIT_LATENCY));
+    end
+    expect_requests("invalidate place", line_of(line), 1);
+    drain("invalidate place");
+    if (errors == errors_before)
+      $display("config: hits took %0d cycles with beats landing in every place after an invalidate", HIT_LATENCY);
+  endtask
+
   task automatic run_config();
     block_t late [12];
     block_t line;
@@ -1499,6 +1534,8 @@ module ifu_tb;
     configure(packet(OPCODE_WEIGHTS, 0, 0, 0));
     drain("invalidates under traffic");
     $display("config: %0d invalidates taken", invalidates_taken);
+
+    invalidate_place_case();
   endtask
 
   // RESETS
@@ -1695,6 +1732,9 @@ module ifu_tb;
     drain("after cancelled marches");
 
     mbist_withdrawn_stop();
+    mbist_adjacent_stop();
+    mbist_cut_short();
+    mbist_late_withdraw();
   endtask
 
   // A start behind a stop in the same drain withdraws the stop, so the march runs once the held fills are in
@@ -1739,6 +1779,179 @@ module ifu_tb;
     drain("mbist ended after a withdrawn stop");
     for (int cu = 0; cu < CUS; cu++)
       expect_requests("mbist ended after a withdrawn stop", line_of(waiting[cu]), requests_before[cu] + 1);
+  endtask
+
+  // With nothing to drain, a stop sampled on the edge after its start reaches the head as the drain ends. It must
+  // still cancel the march, so the tags are cleared and the ports reopen with bist_done as it was.
+  task automatic mbist_adjacent_stop();
+    block_t resident = make_block(WORK_TAG, 0, 1, 0);
+    bit     done_before;
+    bit     closed = 0;
+    bit     open = 0;
+    int     errors_before = errors;
+    int     requests_before;
+    int     exits;
+    int     waited;
+    longint stop_edge;
+    longint reopen_edge;
+
+    fetch(0, resident);
+    drain("adjacent stop set-up");
+    requests_before = requests_of(line_of(resident));
+    done_before = bist_done;
+    exits = bist_exits_taken;
+    send_packet(packet(OPCODE_BIST, 0, 1));
+    send_packet(packet(OPCODE_BIST, 0, 0));
+    for (waited = 0; bist_exits_taken == exits && waited < 20; waited++)
+      tick();
+    stop_edge = cycle;
+
+    for (waited = 0; !closed && waited < 4; waited++) begin
+      tick();
+      closed = 1;
+      for (int cu = 0; cu < CUS; cu++)
+        closed &= !cu_req_ready[cu];
+    end
+    if (!closed)
+      fail("mbist: the ports did not close after a start");
+    while (!open && cycle - stop_edge < 72) begin
+      tick();
+      open = 1;
+      for (int cu = 0; cu < CUS; cu++)
+        open &= cu_req_ready[cu];
+    end
+    reopen_edge = cycle;
+
+    // A lost stop leaves the march running, which only a second stop ends
+    if (!open) begin
+      fail($sformatf("mbist: the ports were still closed %0d edges after a stop sampled on the edge after its start; a stop that reaches the head by the end of the drain cancels the march, and the ports reopen 66 edges after the drain",
+                     cycle - stop_edge));
+      take_packet(packet(OPCODE_BIST, 0, 0));
+      wait_reopen("mbist adjacent stop", 72);
+    end
+    if (bist_done != done_before)
+      fail($sformatf("mbist: bist_done went from %0b to %0b across a cancelled march", done_before, bist_done));
+
+    fetch(1, resident);
+    drain("adjacent stop");
+    expect_requests("adjacent stop", line_of(resident), requests_before + 1);
+    if (errors == errors_before)
+      $display("mbist: a stop on the edge after its start cancelled the march, ports reopened %0d edges after it",
+               reopen_edge - stop_edge);
+  endtask
+
+  // Stops at the first read of three march elements, while reads are still on their way to the macros. The macro
+  // models never fail, so bist_fail must stay clear, and bist_done stays low since each march is cut short.
+  task automatic mbist_cut_short();
+    int     offsets [3] = '{259, 772, 1283};
+    int     errors_before = errors;
+    int     starts;
+    int     exits;
+    int     waited;
+    longint start_edge;
+
+    // Hits in every bank, so that no macro's last read holds the pattern of the first read element
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        fetch(bank, make_block(WORK_TAG, 0, bank, round));
+      drain("cut short set-up");
+    end
+
+    foreach (offsets[index]) begin
+      starts = bist_starts_taken;
+      send_packet(packet(OPCODE_BIST, 0, 1));
+      for (waited = 0; bist_starts_taken == starts && waited < 20; waited++)
+        tick();
+      start_edge = cycle;
+      tick(offsets[index] - 2);
+      exits = bist_exits_taken;
+      send_packet(packet(OPCODE_BIST, 0, 0));
+      for (waited = 0; bist_exits_taken == exits && waited < 20; waited++)
+        tick();
+      if (cycle - start_edge != offsets[index])
+        fail($sformatf("mbist: the stop was sampled %0d edges after its start, not %0d", cycle - start_edge,
+                       offsets[index]));
+      wait_reopen("mbist cut short", 72);
+      if (bist_fail != 0)
+        fail($sformatf("mbist: bist_fail is %h after a stop %0d edges after the start; a bit is set only for a macro that read a wrong bit, and the models never do",
+                       bist_fail, offsets[index]));
+      if (bist_done)
+        fail($sformatf("mbist: bist_done rose though the march was stopped %0d edges after its start", offsets[index]));
+    end
+    if (errors == errors_before)
+      $display("mbist: stops %0d, %0d and %0d edges after the start left bist_fail and bist_done clear",
+               offsets[0], offsets[1], offsets[2]);
+  endtask
+
+  // Held misses keep the drain going behind a start and a stop, and the fills are then let go
+  task automatic hold_start_stop(ref block_t held [BANKS], output longint last_fill);
+    int beats;
+    int waited;
+
+    hold_misses(held);
+    take_packet(packet(OPCODE_BIST, 0, 1));
+    take_packet(packet(OPCODE_BIST, 0, 0));
+    beats = l2_beats_sent;
+    l2_hold = 0;
+    for (waited = 0; l2_beats_sent < beats + 8 && waited < 100; waited++)
+      tick();
+    if (l2_beats_sent < beats + 8)
+      fail($sformatf("mbist: %0d of the 8 held fill beats were sampled", l2_beats_sent - beats));
+    last_fill = cycle;
+  endtask
+
+  // The drain's last edge is not seen at the ports, so it is found from a plain cancel, whose ports reopen 66 edges
+  // after it. The same drain is then run again, with a start sampled at that last edge, which must withdraw the stop.
+  task automatic mbist_late_withdraw();
+    block_t held [BANKS];
+    bit     open = 0;
+    int     errors_before = errors;
+    int     drain_end;
+    int     reopened = -1;
+    longint last_fill;
+    longint start_edge;
+
+    l2_behaviour(4, 4, 100, ORDER_OLDEST, 0);
+    hold_start_stop(held, last_fill);
+    while (!open && cycle - last_fill < 200) begin
+      tick();
+      open = 1;
+      for (int cu = 0; cu < CUS; cu++)
+        open &= cu_req_ready[cu];
+    end
+    drain_end = int'(cycle - last_fill) - 66;
+    if (!open) begin
+      fail("mbist: the ports did not reopen within 200 edges of the last fill beat of a cancelled drain");
+      return;
+    end
+    if (drain_end < 2) begin
+      fail($sformatf("mbist: the ports reopened %0d edges after the last fill beat of a cancelled drain, before its fills could be answered",
+                     cycle - last_fill));
+      return;
+    end
+    drain("mbist late withdraw set-up");
+
+    hold_start_stop(held, last_fill);
+    tick(drain_end - 2);
+    send_packet(packet(OPCODE_BIST, 0, 1));
+    tick(2);
+    start_edge = cycle;
+    for (int waited = 0; waited < 80; waited++) begin
+      tick();
+      for (int cu = 0; cu < CUS; cu++)
+        if (cu_req_ready[cu] && reopened < 0)
+          reopened = int'(cycle - start_edge);
+    end
+    if (reopened >= 0)
+      fail($sformatf("mbist: the ports reopened %0d edges after a start sampled as the drain ended, %0d edges after the last fill beat; a start that reaches the head by the end of the drain withdraws the stop ahead of it, and the march keeps the ports closed until a stop",
+                     reopened, drain_end));
+
+    take_packet(packet(OPCODE_BIST, 0, 0));
+    wait_reopen("mbist late withdraw", 72);
+    drain("mbist late withdraw");
+    if (errors == errors_before)
+      $display("mbist: a start sampled as the drain ended, %0d edges after the last fill beat, withdrew the stop ahead of it",
+               drain_end);
   endtask
 
   // TEST MODES
