@@ -145,7 +145,8 @@ No second ``l2_req`` for a line is sent while the line has an open entry that is
 neither marked nor installed. An entry is marked by an invalidate and installed when
 its line is written into the tags. Within one reset period, no second ``l2_req`` for
 a line therefore goes out between an ``l2_req`` for it and the edge that samples the
-second beat of its answer, unless an invalidate packet is sampled in between. Later,
+second beat of its answer, unless an invalidate packet is sampled between the grant
+of the miss that opened the first request's entry and that edge. Later,
 a miss on the line after an eviction or in a disabled bank can send a new ``l2_req``
 while an installed entry of the line still answers its waiters.
 
@@ -265,7 +266,7 @@ Arbitration and weights
 
 Each bank arbiter keeps a weighted pointer and an aged pointer, both on ports. A
 port is eligible when it presents a fetch for the bank and is not withheld by a
-slot. A fetch that has been presented for 16 cycles without a grant is aged.
+slot. A fetch is aged from the 17th cycle in which it is presented without a grant.
 
 - If an eligible fetch is aged, the first aged one at or after the aged pointer is
   granted, weights aside, and the aged pointer moves to the port after it. The
@@ -277,12 +278,13 @@ slot. A fetch that has been presented for 16 cycles without a grant is aged.
   the run reaches it.
 - In a cycle without a grant, both pointers and the run stay as they are.
 
-All weights are 0 after reset, which is plain round-robin. When each port of a set
-keeps presenting fetches for one bank, each gets weight + 1 grants per round of
-sum(weight + 1) grants, as long as that sum is at most 16, because then no fetch
-waits 16 cycles. With all eight CUs on one bank and all weights 0, the bank gives
-one hit per cycle in all, an eighth to each CU, and a fetch waits at most 7 cycles
-for its grant.
+All weights are 0 after reset, which is plain round-robin. After reset both pointers
+are on port 0, and port 0 counts as holding the previous weighted grant, in a run of
+one. When each port of a set keeps presenting fetches for one bank, each gets
+weight + 1 grants per round of sum(weight + 1) grants, as long as that sum is at most
+16, because then no fetch waits 16 cycles. With all eight CUs on one bank and all
+weights 0, the bank gives one hit per cycle in all, an eighth to each CU, and a fetch
+waits at most 7 cycles for its grant.
 
 Replacement
 ===========
@@ -469,7 +471,10 @@ On one line
        miss queue and is looked up again later. That lookup can hit, join, open an
        entry or queue again at the tail, and the order of queued misses is free.
        The fetch is answered like any other and adds no ``l2_req`` for a line
-       that has an open entry.
+       that has an open entry. No waiting bound is given for a queued miss, in an
+       enabled bank as in a disabled one. Its re-entry waits for a free entry and
+       waiter slot, which depend on fills, and a lookup ahead of it can take the
+       last one each time.
    * - A hot line in a disabled bank
      - An entry that keeps being joined stays open. No waiting bound holds for a
        fetch queued in a disabled bank.
@@ -590,26 +595,34 @@ at any other time.
 
 - An invalidate while MBIST is pending leaves the buffer at once and marks all open
   entries, and the tag clear that ends MBIST takes the place of its tag clear.
-- An invalidate while the select is set does nothing, since no entry is open and the
-  end of MBIST clears the tags.
-- A start = 1 while the select is set restarts the march, which clears ``bist_done``
-  and ``bist_fail``.
+- A start = 0 while MBIST is pending leaves the buffer at once and cancels the
+  march, as described below.
 - A start = 1 while MBIST is pending does nothing, except that it withdraws an
   earlier start = 0 of the same drain.
+- A stop or start that reaches the head of the buffer at or before the edge at which
+  the drain ends acts as while MBIST is pending.
+- An invalidate while the select is set leaves the buffer at once and does nothing,
+  since no entry is open and the end of MBIST clears the tags.
+- A start = 1 while the select is set restarts the march, which clears ``bist_done``
+  and ``bist_fail``. Counted from the edge at which the packet reaches the head,
+  ``bist_done`` is low from edge 2 and rises again at edge 2,566.
 
 Opcode 4 with start = 0 while the select is set ends MBIST. A stop while the march
 runs cuts it short, and ``bist_done`` then stays low unless the march has reached its
 last read. The packet holds the head of the buffer while the select is cleared and
 all tags are cleared. It leaves, and returns its credit, 66 edges after the edge at
-which it reached the head, and ``cuN_req_ready`` rises on all ports at the next
-edge. The waiting fetches are then granted and miss. The macros' data after MBIST is
-not defined.
+which it reached the head, and ``cuN_req_ready`` rises at the next edge on every
+port that holds at most two fetches. The waiting fetches are then granted and miss.
+The macros' data after MBIST is not defined.
 
-A start = 0 while MBIST is pending leaves the buffer at once and cancels the march.
-The drain runs to its end, the tags are cleared instead of tested, and the ports
-reopen 66 edges after the drain has ended, without ``bist_done`` changing. The return
-buffer is held during that tag clear. A start = 0 while MBIST is neither pending nor
-selected does nothing.
+After a cancel, the drain runs to its end, the tags are cleared instead of tested,
+and the ports reopen 66 edges after the drain has ended, without ``bist_done``
+changing. At two entries per bank, the ports reopen at most 296 edges after the later
+of edge L and the edge that samples the last fill beat before the drain ends (the
+plan derives this bound in section Scan and MBIST). The return buffer is held during
+that tag clear. Beats and packets held by it leave from the edge at which the ports
+reopen, one per edge. A start = 0 while MBIST is neither pending nor selected does
+nothing.
 
 Resets
 ======
@@ -740,10 +753,11 @@ consecutive cycles, and that ``err_tag_parity``, ``bist_done`` and
    * - Bank disable and enable, a disabled-bank entry near its release, parity
        inject and victim choice, leftover slots, a line fetched again in a disabled
        bank, marked fills, an invalidate holding the buffer head with its credit,
-       no join of a marked entry, invalidates under traffic
+       no join of a marked entry, invalidates under traffic, hits in 7 cycles while
+       beats and packets land in every buffer place after an invalidate
      - ``+test=config`` (``run_config``, ``parity_case``,
        ``parity_victim_case``, ``leftover_case``, ``refetch_case``,
-       ``marked_fill_case``, ``held_buffer_case``)
+       ``marked_fill_case``, ``held_buffer_case``, ``invalidate_place_case``)
    * - ``rst_n`` in mid-traffic in both release orders (partner 3 cycles ahead and
        20 cycles behind), lines changed during reset, a fetch at the first edge of
        ready, ``trst_n`` in mid-traffic at four hits per cycle
@@ -755,8 +769,12 @@ consecutive cycles, and that ``err_tag_parity``, ``bist_done`` and
      - ``+test=test_modes`` (``run_test_modes``, ``mbist_idle_stop``)
    * - A stop behind a start cancelling the march, an invalidate while MBIST is
        pending, a withdrawn stop, ``bist_done`` 2,560 to 2,700 edges after the
-       last fill, the ports reopening within 72 cycles of a stop
-     - ``+test=mbist`` (``run_mbist``, ``mbist_withdrawn_stop``)
+       last fill, the ports reopening within 72 cycles of a stop, a stop sampled
+       one edge after its start on an idle block, stops 259, 772 and 1,283 edges
+       after a start leaving ``bist_fail`` and ``bist_done`` clear, a start that
+       reaches the head as the drain ends withdrawing the stop ahead of it
+     - ``+test=mbist`` (``run_mbist``, ``mbist_withdrawn_stop``,
+       ``mbist_adjacent_stop``, ``mbist_cut_short``, ``mbist_late_withdraw``)
    * - A random mix of the above with packets and resets
      - ``+test=random`` with seeds 1 and 2
    * - The start-up credits with ``l2_req_ready`` first sampled high at edges 61 to
@@ -778,8 +796,9 @@ The testbench does not check these rules:
   next edge
 - two fetches of one wave in flight
 - the 7-cycle wait with all weights 0, beyond the 23-cycle bound
-- a stop during the march, an invalidate or opcodes 2, 3 and 5 while the select is
-  set, and ``rst_n`` during MBIST
+- an invalidate or opcodes 2, 3 and 5 while the select is set, and ``rst_n`` during
+  MBIST
+- the bound of 296 edges on the reopening after a cancelled march
 - two invalidates in the buffer at once, and an invalidate or MBIST packet during the
   tag clear after reset
 - a set ``bist_fail`` bit, since the macro models do not fail

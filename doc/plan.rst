@@ -560,6 +560,11 @@ steps from a later phase to an earlier one through a lockup latch that is open w
 the launching phase is high. A step to a later phase would shift a bit twice and is
 not made. Each scan port is timed against the phase clock of its chain.
 
+The synchronized reset ``rst_sync_n`` is held high in capture by the unscanned
+``rst_n`` synchronizer, because the test controller holds ``rst_n`` high. The reset
+inputs of the ``clk`` control registers are therefore not controlled by patterns,
+and stuck-at faults that hold them inactive are not covered.
+
 MBIST runs March C- (10 operations per address over 256 addresses, 2,560 cycles) on
 all 12 macros in parallel at speed. The controller at the east end sends one set of
 controls to all wrappers. Each wrapper registers them once, compares the macro's
@@ -571,6 +576,28 @@ so the copies always equal the controller's select. The select wire no longer
 crosses the block, but the next state does, behind the drain logic (see Timing
 budget). Bank 1 shares sub-tree 1 and the next-state net with the controller, so
 synthesis may merge its copy into the controller's register.
+
+The drain after an MBIST start has no fixed length, so the interface specification
+bounds the reopening after a cancelled march from edges seen at the ports. Let M be
+the later of edge L, at which the start leaves the return buffer, and the edge that
+samples the last fill beat before the drain ends. Nothing holds the buffer during the
+drain, so that beat leaves it by M + 4, and the last granted fetch has passed its
+lookup by L + 2. From then on no entry opens, since it would need a later fill. At
+two entries, each bank then needs at most 24 slots and re-entries:
+
+- 4 install slots
+- 12 leftover slots, one for each of its 8 waiters and 4 queued misses
+- 8 re-entries, one that succeeds for each queued miss and at most one that queues
+  again for each of those, because a re-entry queues again only when the re-entry of
+  its bank two or three cycles ahead of it joined and took the last waiter slot
+
+Once a bank has had no slot for 5 cycles, its entries, waiters, view and miss queue
+have settled, and it then has a ready slot or re-entry unless its drain is done. The
+scheduler is therefore idle for at most 5 cycles before the first slot of the bank
+that issues the last slot and after each of that bank's slots, 125 cycles in all, and
+the drain ends at most 5 edges after the last slot. The drain thus ends at most
+4 + 4 x 24 + 125 + 5 = 230 edges after M, and the tag clear adds 66. The bound is
+not tight.
 
 Modes
 =====

@@ -67,7 +67,7 @@ reason = "l2_req_id carries {bank, entry} with three entry bits for up to eight 
 scheme = "reset"
 from = ["rst_n", "trst_n"]
 modes = ["func", "bist", "capture"]
-reason = "each reset asserts asynchronously and releases through a two-flop synchronizer on its own clock; in capture the synchronizers are scan flops on clk like the rest"
+reason = "Each reset asserts asynchronously and is released through a two-flop synchronizer on its own clock. The synchronizers are not scanned, and the test controller holds rst_n and trst_n high in shift and capture, so neither reset changes in capture."
 
 [[crossing]]
 scheme = "static"
