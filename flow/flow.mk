@@ -166,17 +166,20 @@ $(eval $(call back_stage,3_2_chains,scan_stitch.tcl,3_1_global))
 $(eval $(call back_stage,4_1_cts,cts.tcl,3_3_place))
 $(eval $(call back_stage,5_1_grt,global_route.tcl,4_1_cts))
 $(eval $(call back_stage,5_2_route,detail_route.tcl,5_1_grt,$(ROUTE_THREADS)))
-$(eval $(call back_stage,6_final,finish.tcl,5_4_reroute))
+# The final stage reads the ECO stage's output. On the ninth routed database the
+# reroute stage took setup at SS from -29.9 to -208.9 ps on the banks' rsp_mask
+# into port 3's return register, so it stays outside the build (make reroute).
+FINAL_INPUT ?= 5_3_eco
+$(eval $(call back_stage,6_final,finish.tcl,$(FINAL_INPUT)))
 
 # The ECO stage repairs the routed database on its own extraction and routes
-# the changed nets again; the final stage reads its output. It also sources the
-# clock and port edits.
+# the changed nets again. It also sources the clock and port edits.
 $(eval $(call back_stage,5_3_eco,eco.tcl,5_2_route,$(ROUTE_THREADS)))
 $(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
 
 # The reroute stage takes the wires off the ECO stage's nets that are routed
 # far round, gives them the guides of a fresh global route, repairs what is
-# left and routes the changed nets again; the final stage reads its output.
+# left and routes the changed nets again.
 $(eval $(call back_stage,5_4_reroute,eco_reroute.tcl,5_3_eco,$(ROUTE_THREADS)))
 $(FLOW_DIR)/5_4_reroute.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
 
