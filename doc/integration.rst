@@ -264,7 +264,11 @@ Ports                           func           bist           capture        shi
 =============================== ============== ============== ============== =================
 
 The assertion of ``rst_n`` is bounded to 937 ps and that of ``trst_n`` to 2,500 ps
-in every mode, and each release is left to its synchronizer.
+from the pin, in every mode, and each release is left to its synchronizer. The bound
+is timed through the synchronizers' preset and clear arcs to every port gate and
+register, so an output's share is the bound less its output delay (562 ps on the CU
+ports, 467 ps on the L2 ports). On the ninth routed database the worst of these
+paths, ``rst_n`` to ``cu0_req_ready``, met with 53.8 ps to spare at SS in every mode.
 
 In shift ``clk`` is held low. "Each phase" means that a port is timed once against
 each phase's mean arrival, since its registers sit on all four phases. "The chain's

@@ -1085,4 +1085,11 @@ failed setup at SS by 11.5 ps on the slot register into the waiter claims, and h
 back the L2 link's start-up credit for a cycle in which a beat leaves, since
 ``make late-ready-credit`` lost a return credit (see the interface specification,
 L2 credits). The seventh routed database is of 929751c, and the eighth, rebuilt from
-synthesis, is of 3cded8f, the RTL of the current flow.
+synthesis, is of 3cded8f.
+
+A fifth change, b685634, mended three bugs, each shown by a bench case that fails
+before it: the return buffer's grant hold read the stale invalidate flag of the place
+being written, the end of an MBIST drain chose the march or the tag clear without the
+stop or start leaving in that cycle, and the BIST compare judged reads that never
+reached the macro. The ninth routed database, rebuilt from synthesis, is of it, the
+RTL of the current flow.

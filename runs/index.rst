@@ -59,3 +59,6 @@ named by its title in the last column.
    "Synthesis and placement with the slot copy, four threads (work copy)", "3cded8f against 929751c", "detailed placement", "0.0 (slot into waiter 82.7, was 36.3)", "0", "--", "--", "--", "--", "Slot copy in the miss tables"
    "Eighth database, tree and global route", "3cded8f, flow of fa2a71f", "global route", "-14.9", "-119", "-9.1", "0", "--", "--", "Slot copy in the miss tables"
    "Eighth database, routed, ECO stage of 989a323 and reroute stage of 983231c", "3cded8f, flow of fa2a71f", "GDS (route clean; ECO route clean on its third attempt; reroute clean on its first)", "-70.6 (sign-off)", "-398 (sign-off)", "+4.2 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,289", "Slot copy in the miss tables"
+   "Ninth database, tree and global route", "d46db98, flow of d46db98", "global route", "-25.6", "-903", "-26.8", "0", "--", "--", "Ninth routed database"
+   "Ninth database, reroute stage (dropped)", "d46db98, flow of d46db98", "reroute", "-208.9 (reroute extraction)", "-1,747 (reroute extraction)", "+5.1 (FF)", "0", "0 router", "--", "Ninth routed database"
+   "Ninth database, routed, ECO stage, final from the ECO stage", "d46db98, flow of 8d2fe8b", "GDS (route clean; ECO route clean on its fourth attempt)", "-29.9 (sign-off)", "-372 (sign-off)", "-9.6 (sign-off, capture FF)", "0", "0 router, DRC pass, LVS pass", "12,410", "Ninth routed database"
