@@ -381,24 +381,23 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. The whole sign-off run of the eighth routed database
-(RTL 3cded8f, the flow's ECO and reroute stages, ``make signoff`` on a clean
-checkout) meets every item but two: setup at SS in func and bist, and slew. Hold
-passes in every mode at every corner, every item of the clocks group passes (port
-registers within 46.9 ps of the mean, clock pin slew at most 60 ps at TT), though
-the group failed on a stale open-item row that has since been removed, and the skew within ``clk`` and each shift phase is under 80 ps (run
-record "Slot copy in the miss tables"). The hand-off views come from the same
-final database. Every open item of the sign-off stands below.
+The block is not signed off. The whole sign-off run of the ninth routed database
+(RTL b685634 with the SDC of d46db98, the flow's ECO stage and the final stage on its
+output, ``make signoff`` on a clean checkout) passes every group but three: slack,
+electrical and clocks. The skew within ``clk`` is 131.1 ps, over its 80 ps target
+(run record "Ninth routed database"). The hand-off views were last built from the
+eighth database, which carries the three bugs mended in b685634, and were not
+rebuilt from the ninth. Every open item of the sign-off stands below.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -70.6 ps at SS (18 and 17 endpoints, TNS -398.1 and
-                         -388.7 ps), worst from the banks' ``rsp_mask`` into port 3's return
-                         register, which is clocked 78.4 ps ahead of its launch register; further
-                         classes from the L2 link's ``slot_valid`` into the port queue gates and
-                         the banks' T request registers (-20.0 ps at worst); TT and FF met; hold
-                         met in every mode (worst +4.2 ps)
-electrical               58 pins over the slew limit at SS, 52 at TT and 53 at FF, worst 0.599 ns
-                         at SS on the D pins of one bit of a line buffer in bank 3
+slack                    func and bist setup -29.9 ps at SS (46 endpoints each, TNS -371.9 ps),
+                         worst from bank 1's ``rsp_mask`` into port 3's return register; hold in
+                         capture -4.5 ps at TT and -9.6 ps at FF on five paths from ``scan_en``
+                         into the BIST fail flags; hold met in func, bist and shift
+electrical               132 pins over the slew limit at SS, 111 at TT and 112 at FF, worst
+                         0.514 ns at SS on the SE pin of a clock gate clone in bank 0
+clocks                   port registers up to 65.3 ps from the mean arrival at SS (limit 46.9 ps),
+                         and 19 clock pins over 60 ps of slew at TT (worst 133.1 ps)
 ======================== ===========================================================================
