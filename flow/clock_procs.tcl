@@ -362,7 +362,7 @@ proc macro_lead { iterm } {
     foreach driver [$net getITerms] {
       set inst [$driver getInst]
       if { [$driver isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
-           && ![regexp {^clock_(delay|balance)_} [$inst getName]] } {
+           && ![regexp {^clock_(delay|balance)_} [$inst getName]] && ![drives_trunk $net] } {
         lassign [$inst getLocation] x y
         lappend candidates [list $net [arrival $inst Y] [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
       }
@@ -372,6 +372,29 @@ proc macro_lead { iterm } {
     error "macro_lead: no register tree near [[$iterm getInst] getName]"
   }
   return [list [expr { $sum / $count }] $count $candidates]
+}
+
+# A trunk net drives tree buffers. A macro clock pin loads a net as much as
+# fifty flops, and on a trunk it slows every leaf below: on the ninth
+# database's tree stage both data macros of bank 2 hung on one trunk net of
+# sub-tree 2, and the skew within that sub-tree rose from 48 to 110 ps.
+proc drives_trunk { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUFx12|BUFx16)} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a net carries a macro clock pin other than the given one
+proc holds_other_macro { net iterm } {
+  foreach load [$net getITerms] {
+    if { $load ne $iterm && [[[$load getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc net_driver_arrival { net } {
@@ -407,15 +430,17 @@ proc hang_macros { pins parasitics rounds } {
       set net [$iterm getNet]
       set actual [pin_arrival $iterm]
       dict set measured $key [$net getName] [list $net [expr { abs($actual - $target) }]]
-      if { abs($actual - $target) <= 10.0 } {
+      set allowed [expr { ![drives_trunk $net] && ![holds_other_macro $net $iterm] }]
+      if { $allowed && abs($actual - $target) <= 10.0 } {
         continue
       }
       set offset [expr { $actual - [net_driver_arrival $net] }]
       set best $net
-      set best_cost [expr { abs($actual - $target) - 5.0 }]
+      set best_cost [expr { $allowed ? abs($actual - $target) - 5.0 : 1e12 }]
       foreach candidate $candidates {
         lassign $candidate candidate_net net_arrival distance
-        if { [dict exists $taken $candidate_net] || [dict exists $measured $key [$candidate_net getName]] } {
+        if { [dict exists $taken $candidate_net] || [dict exists $measured $key [$candidate_net getName]]
+             || [holds_other_macro $candidate_net $iterm] } {
           continue
         }
         set cost [expr { abs($net_arrival + $offset - $target) + ($distance > $radius ? 1000.0 : 0.0) }]
@@ -438,7 +463,8 @@ proc hang_macros { pins parasitics rounds } {
     estimate_clock_edits $parasitics
   }
 
-  # Each pin ends on the net where it was measured nearest its target.
+  # Each pin ends on the net where it was measured nearest its target, unless
+  # another macro pin holds that net by then.
   set moved 0
   foreach iterm $pins {
     set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -446,7 +472,7 @@ proc hang_macros { pins parasitics rounds } {
     set best_error 1e12
     dict for {name entry} [dict get $measured $key] {
       lassign $entry net error
-      if { $error < $best_error } {
+      if { $error < $best_error && ![drives_trunk $net] && ![holds_other_macro $net $iterm] } {
         set best_error $error
         set best $net
       }

@@ -264,52 +264,70 @@ set target [quantile $values 0.75]
 puts [format "leaf balance: flops from %.1f to %.1f ps, median %.1f, target %.1f" \
   [lindex $values 0] [lindex $values end] [quantile $values 0.5] $target]
 
-array unset sub_tree_cache
+# Late units are moved in rounds. A net takes at most one moved unit a round,
+# and the arrivals are estimated again before the next round. With every move
+# decided on the arrivals before any of them, one leaf net of the ninth
+# database's tree stage ended with 27 clock gates, among them the late gates of
+# the L2 link's beat registers and of bank 0's line buffers, and clocked their
+# flops 35 to 55 ps after the target.
+set radius [ord::microns_to_dbu 50]
 set moved 0
-set candidates {}
-foreach tree {0 1 2 3} {
-  set root [[[$block findInst u_clock_root.u_tree_mux_$tree] findITerm Y] getNet]
-  foreach net [tree_nets $root 0] {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend candidates [list $tree $net [arrival [$iterm getInst] Y] $x $y]
+for { set round 0 } { $round < 4 } { incr round } {
+  array unset sub_tree_cache
+  set candidates {}
+  foreach tree {0 1 2 3} {
+    set root [[[$block findInst u_clock_root.u_tree_mux_$tree] findITerm Y] getNet]
+    foreach net [tree_nets $root 0] {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend candidates [list $tree $net [arrival [$iterm getInst] Y] $x $y]
+        }
       }
     }
   }
-}
-set radius [ord::microns_to_dbu 50]
-dict for {key flops} [clock_units] {
-  lassign $key kind name
-  set mean [expr { [tcl::mathop::+ {*}[lmap flop $flops { arrival $flop CLK }]] / [llength $flops] }]
-  if { $mean <= $target + 20.0 } {
-    continue
-  }
-  set pins [unit_pins $kind $name $flops]
-  set pin [lindex $pins 0]
-  set tree [sub_tree [$pin getNet]]
-  set below [expr { $mean - [arrival [$pin getInst] [[$pin getMTerm] getName]] }]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best NULL
-  set best_error [expr { $mean - $target }]
-  foreach candidate $candidates {
-    lassign $candidate candidate_tree net net_arrival x y
-    if { $candidate_tree != $tree || abs($x - $pin_x) + abs($y - $pin_y) > $radius } {
+  set taken {}
+  set round_moved 0
+  dict for {key flops} [clock_units] {
+    lassign $key kind name
+    set mean [expr { [tcl::mathop::+ {*}[lmap flop $flops { arrival $flop CLK }]] / [llength $flops] }]
+    if { $mean <= $target + 20.0 } {
       continue
     }
-    set error [expr { abs($net_arrival + $below + 10.0 - $target) }]
-    if { $error < $best_error - 15.0 } {
-      set best $net
-      set best_error $error
+    set pins [unit_pins $kind $name $flops]
+    set pin [lindex $pins 0]
+    set tree [sub_tree [$pin getNet]]
+    set below [expr { $mean - [arrival [$pin getInst] [[$pin getMTerm] getName]] }]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best NULL
+    set best_error [expr { $mean - $target }]
+    foreach candidate $candidates {
+      lassign $candidate candidate_tree net net_arrival x y
+      if { $candidate_tree != $tree || [dict exists $taken [$net getName]] || $net eq [$pin getNet]
+           || abs($x - $pin_x) + abs($y - $pin_y) > $radius } {
+        continue
+      }
+      set error [expr { abs($net_arrival + $below + 10.0 - $target) }]
+      if { $error < $best_error - 15.0 } {
+        set best $net
+        set best_error $error
+      }
+    }
+    if { $best ne "NULL" } {
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $best
+      }
+      dict set taken [$best getName] 1
+      incr round_moved
     }
   }
-  if { $best ne "NULL" } {
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $best
-    }
-    incr moved
+  incr moved $round_moved
+  puts "leaf balance move round $round: $round_moved late units moved"
+  if { $round_moved == 0 } {
+    break
   }
+  estimate_parasitics -placement
 }
 
 # Moving units can leave a tree buffer with nothing to drive. Such buffers are
@@ -376,7 +394,8 @@ puts [format "leaf balance: flops from %.1f to %.1f ps, median %.1f, %d delay bu
 # MACRO CLOCKS
 # Each macro joins the ungated net of its own sub-tree whose arrival is nearest
 # 40 ps ahead of the mean arrival of the flops, gated ones too, within 60 um of
-# its clock pin.
+# its clock pin. It takes no trunk net and no net that another macro holds
+# (drives_trunk, holds_other_macro in clock_procs.tcl).
 set radius [ord::microns_to_dbu 60]
 foreach entry $macro_pins {
   lassign $entry iterm root
@@ -399,6 +418,9 @@ foreach entry $macro_pins {
     }
   }
   foreach net [tree_nets $root 0] {
+    if { [drives_trunk $net] || [holds_other_macro $net $iterm] } {
+      continue
+    }
     foreach driver [$net getITerms] {
       if { [$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
         lassign [[$driver getInst] getLocation] x y

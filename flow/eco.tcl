@@ -74,8 +74,16 @@ repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_
 release_wires
 step_done repair_setup
 
+# Hold is repaired with scan_en free, as in the reroute stage: the flow's SDC
+# holds it at 0, so its paths into the SE pins are not timed otherwise, and
+# sign-off's capture mode, which leaves it free, found five SE pins of BIST
+# fail flags up to 9.6 ps short at FF on the ninth database, whose final stage
+# read this stage. test_mode stays at 0, as capture mode's constants hold the
+# test clock muxes on clk.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
 foreach pattern $::flow(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells $pattern]
 }
@@ -141,7 +149,9 @@ est::set_parasitics_src placement
 freeze_clock_cells 1
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
 foreach pattern $::flow(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells $pattern]
 }

@@ -124,7 +124,9 @@ if { $clock_edit_parasitics eq "extracted" } {
 # than balance_window from the median flop arrival is moved once: a late unit
 # behind a delay buffer of the tree stage is taken off that buffer, another
 # late clock gate moves to an earlier tree net of its sub-tree within 50 um,
-# and an early unit gets a delay buffer ahead of it.
+# and an early unit gets a chain of one to three delay buffers ahead of it,
+# balance_step apart. With one buffer each, the ninth database's global route
+# stage ended with flops 42.7 ps under the mean arrival.
 
 proc balance_tree { net } {
   global balance_tree_cache
@@ -226,9 +228,11 @@ foreach tree {0 1 2 3} {
 
 # Every decision is taken on the arrivals before any edit. The delay buffers
 # go in first, because insert_buffer stops with EST-0104 once pins have been
-# moved by hand.
+# moved by hand. Since the arrivals are not measured again, a net takes at most
+# one moved gate (the tree stage's leaf balance piled late gates on one net).
 set bypasses {}
 set moves {}
+set move_targets {}
 set delays {}
 set unchanged 0
 set radius [ord::microns_to_dbu 50]
@@ -269,7 +273,8 @@ dict for {key pairs} $balance_units {
     set best_error [expr { $mean - $median }]
     foreach candidate $candidates {
       lassign $candidate candidate_tree candidate_net net_arrival x y
-      if { $candidate_tree != $tree || $candidate_net eq $net || abs($x - $pin_x) + abs($y - $pin_y) > $radius } {
+      if { $candidate_tree != $tree || $candidate_net eq $net || [dict exists $move_targets [$candidate_net getName]]
+           || abs($x - $pin_x) + abs($y - $pin_y) > $radius } {
         continue
       }
       set error [expr { abs($net_arrival + $below + 10.0 - $median) }]
@@ -280,23 +285,37 @@ dict for {key pairs} $balance_units {
     }
     if { $best ne "NULL" } {
       lappend moves [list $pin $best]
+      dict set move_targets [$best getName] 1
       continue
     }
   }
 
-  # Early: a delay buffer ahead of the unit
+  # Early: a chain of delay buffers ahead of the unit, as many as bring it
+  # nearest the median, at most three
   if { $mean < $median } {
-    lappend delays $pins
+    set count [expr { min(3, max(1, int(($median - $mean) / $balance_step + 0.5))) }]
+    lappend delays [list $pins $count]
     continue
   }
   incr unchanged
 }
 
 set delayed 0
-foreach pins $delays {
+set chained 0
+foreach entry $delays {
+  lassign $entry pins count
   set sta_pins [lmap pin $pins { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pins -location [pins_centre $pins] \
-    -buffer_name clock_balance_$delayed -net_name clock_balance_net_$delayed
+  set location [pins_centre $pins]
+  for { set link 0 } { $link < $count } { incr link } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pins -location $location \
+      -buffer_name clock_balance_${delayed}_$link -net_name clock_balance_net_${delayed}_$link
+    set buffer [balance_driver [[lindex $pins 0] getNet]]
+    for { set up 0 } { $up < $link } { incr up } {
+      set buffer [balance_driver [[$buffer findITerm A] getNet]]
+    }
+    set sta_pins [list [get_pins [$buffer getName]/A]]
+    incr chained
+  }
   incr delayed
 }
 
@@ -338,7 +357,7 @@ foreach move $moves {
   $pin disconnect
   $pin connect $best
 }
-puts "clock balance: [llength $bypasses] delay buffers bypassed, [llength $moves] gates moved, $delayed units delayed, $unchanged left"
+puts "clock balance: [llength $bypasses] delay buffers bypassed, [llength $moves] gates moved, $delayed units delayed by $chained buffers, $unchanged left"
 
 # MACRO CLOCKS
 # The balance moves nets that macros hang on, and the global routes give the

@@ -108,6 +108,9 @@ if { $overflow == 0 } {
   # placer's legal-position search (signal 8 in pointOffMacro).
   set leaf_slew_limit 75.0
   set balance_window 25.0
+  # One BUFx4 delay buffer ahead of a clock gate: 26 to 30 ps a link at SS on
+  # the global routes of the ninth database's delay chains.
+  set balance_step 28.0
   detailed_placement
   balance_sub_trees grt_tree_delay global_routing 20.0 1
   global_route -start_incremental
