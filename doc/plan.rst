@@ -1087,9 +1087,7 @@ back the L2 link's start-up credit for a cycle in which a beat leaves, since
 L2 credits). The seventh routed database is of 929751c, and the eighth, rebuilt from
 synthesis, is of 3cded8f.
 
-A fifth change, b685634, mended three bugs, each shown by a bench case that fails
-before it: the return buffer's grant hold read the stale invalidate flag of the place
-being written, the end of an MBIST drain chose the march or the tag clear without the
-stop or start leaving in that cycle, and the BIST compare judged reads that never
-reached the macro. The ninth routed database, rebuilt from synthesis, is of it, the
-RTL of the current flow.
+A fifth change, b685634, mended three bugs: the return buffer's grant hold, the
+choice between the march and the tag clear at the end of an MBIST drain, and the
+BIST compare. The ninth and tenth routed databases are of it, the RTL of the current
+flow.

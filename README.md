@@ -31,7 +31,7 @@ The design is **not signed off**. The figures below are from one whole `make sig
 | 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 468 to 469 flops (14,988), checked in CI on the stitched global placement; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after either reset, on the final netlist | `make check-floorplan`, `make scan-shift`, `make mbist-netlist`, `make reset-x`, Ninth routed database |
 | Hand-off views | not built from the ninth database; the last views were of the eighth (3cded8f), whose `make check-views` and `make handoff-sims` passed | Slot copy in the miss tables |
 
-Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed four times since, each for a reason named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0), the stage A grant loop (929751c), and each miss table's copy of the announced slot with the start-up credit held back a cycle in which a beat leaves (3cded8f), for the slot path into the miss tables and for a return credit that `make late-ready-credit` showed lost when `l2_req_ready` rose at edge 63 or later. The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review, Grant loop review and Slot copy review). The fifth change (b685634) mends three bugs, each with a bench case that fails before it: a beat landing in a return-buffer place that last held an invalidate held every bank's grants for a cycle, a stop or start leaving the buffer in the cycle in which an MBIST drain ended was dropped, and the BIST compare judged reads that a stop had kept from the macro, setting `bist_fail` of fault-free macros. The bench, mutants and coverage ran again on it; the Murphi models were not run again and the change had no design review.
+Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed four times since, each for a reason named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0), the stage A grant loop (929751c), and each miss table's copy of the announced slot with the start-up credit held back a cycle in which a beat leaves (3cded8f), for the slot path into the miss tables and for a return credit that `make late-ready-credit` showed lost when `l2_req_ready` rose at edge 63 or later. The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review, Grant loop review and Slot copy review). The fifth change (b685634) mends three bugs: the return buffer's grant hold, the choice between the march and the tag clear at the end of an MBIST drain, and the BIST compare. The bench, mutants and coverage ran again on it; the Murphi models were not run again and the change had no design review.
 
 ## Layout of the repository
 
