@@ -123,8 +123,8 @@ if { $clock_edit_parasitics eq "extracted" } {
 # clock gate with its flops, or the ungated flops of one leaf net. A unit more
 # than balance_window from the median flop arrival is moved once: a late unit
 # behind a delay buffer of the tree stage is taken off that buffer, another
-# late clock gate moves to an earlier tree net of its sub-tree within 50 um,
-# and an early unit gets a chain of one to three delay buffers ahead of it,
+# late clock gate moves to an earlier tree net of its sub-tree within 50 um or,
+# with none, is taken one size up, and an early unit gets a chain of one to three delay buffers ahead of it,
 # balance_step apart. With one buffer each, the ninth database's global route
 # stage ended with flops 42.7 ps under the mean arrival.
 
@@ -220,7 +220,13 @@ foreach tree {0 1 2 3} {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
-      lappend candidates [list $tree [$output getNet] [balance_arrival $output] $x $y]
+      # A delay buffer's net is no target: its BUFx4 stands beside the unit it
+      # delays, and a gate moved onto it from afar was the latest unit of the
+      # global route stage in the tenth database's first trial (528 ps, on a
+      # chain of two delay buffers 40 um from the gate).
+      if { ![regexp {^clock_(delay|balance)_} [[$iterm getInst] getName]] } {
+        lappend candidates [list $tree [$output getNet] [balance_arrival $output] $x $y]
+      }
       lappend queue [$output getNet]
     }
   }
@@ -233,6 +239,7 @@ foreach tree {0 1 2 3} {
 set bypasses {}
 set moves {}
 set move_targets {}
+set upsized_gates {}
 set delays {}
 set unchanged 0
 set radius [ord::microns_to_dbu 50]
@@ -286,6 +293,14 @@ dict for {key pairs} $balance_units {
     if { $best ne "NULL" } {
       lappend moves [list $pin $best]
       dict set move_targets [$best getName] 1
+      continue
+    }
+    # With no earlier net, the gate is taken one size up, which shortens its
+    # own delay to its flops.
+    set gate [$pin getInst]
+    set master [[$gate getMaster] getName]
+    if { [regexp {^ICGx[1-4]_} $master] && [dict exists $larger $master] } {
+      lappend upsized_gates [list $gate [dict get $larger $master]]
       continue
     }
   }
@@ -357,7 +372,11 @@ foreach move $moves {
   $pin disconnect
   $pin connect $best
 }
-puts "clock balance: [llength $bypasses] delay buffers bypassed, [llength $moves] gates moved, $delayed units delayed by $chained buffers, $unchanged left"
+foreach entry $upsized_gates {
+  lassign $entry gate master
+  $gate swapMaster [[ord::get_db] findMaster $master]
+}
+puts "clock balance: [llength $bypasses] delay buffers bypassed, [llength $moves] gates moved, [llength $upsized_gates] gates taken one size up, $delayed units delayed by $chained buffers, $unchanged left"
 
 # MACRO CLOCKS
 # The balance moves nets that macros hang on, and the global routes give the
