@@ -193,11 +193,20 @@ foreach port [all_inputs] {
   }
 }
 set_input_delay 0 -clock clk $inputs
+set unclocked_ends {}
 foreach port $inputs {
   set name [get_full_name $port]
   foreach rf {rise fall} {
     foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 100000 -endpoint_path_count 1] {
       if { [$end is_unconstrained] || [$end is_output_delay] } {
+        continue
+      }
+      # With the preset and clear arcs timed, the reset inputs reach output
+      # ports through the synchronizers under a path delay bound alone, with no
+      # capture clock. Such an end is no setup or hold arc of the model; it is
+      # counted and named below, not compared.
+      if { [$end target_clk] in {NULL {}} } {
+        dict set unclocked_ends "$name -> [get_full_name [$end pin]]" 1
         continue
       }
       set clock [get_name [$end target_clk]]
@@ -218,6 +227,9 @@ foreach port $inputs {
     }
   }
 }
+
+set unclocked_names [lsort [dict keys $unclocked_ends]]
+puts "INFO unclocked: [llength $unclocked_names] input to output path ends with no capture clock, not compared: [join [lrange $unclocked_names 0 5] {, }][expr { [llength $unclocked_names] > 6 ? " and [expr { [llength $unclocked_names] - 6 }] more" : "" }]"
 
 # COMPARISON
 # Differences are the model less flat timing.
