@@ -381,23 +381,25 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. The whole sign-off run of the ninth routed database
-(RTL b685634 with the SDC of d46db98, the flow's ECO stage and the final stage on its
-output, ``make signoff`` on a clean checkout) passes every group but three: slack,
-electrical and clocks. The skew within ``clk`` is 131.1 ps, over its 80 ps target
-(run record "Ninth routed database"). The hand-off views were last built from the
-eighth database, which carries the three bugs mended in b685634, and were not
-rebuilt from the ninth. Every open item of the sign-off stands below.
+The block is not signed off. The whole sign-off run of the tenth routed database
+(RTL b685634 with the SDC of d46db98 and the flow of a913a3c, the flow's ECO stage
+and the final stage on its output) passes every group but three, which are open:
+slack, electrical and clocks. Hold is met in every mode. The skew within ``clk`` is
+91.6 ps, over its 80 ps target, and within each shift phase under it (run record
+"Tenth routed database"). The hand-off views are built from the tenth database; the
+timing side of ``make check-views`` fails on the Liberty models' combinational arcs
+from ``rst_n`` to the port gates, which it does not compare.
+Every open item of the sign-off stands below.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -29.9 ps at SS (46 endpoints each, TNS -371.9 ps),
-                         worst from bank 1's ``rsp_mask`` into port 3's return register; hold in
-                         capture -4.5 ps at TT and -9.6 ps at FF on five paths from ``scan_en``
-                         into the BIST fail flags; hold met in func, bist and shift
-electrical               132 pins over the slew limit at SS, 111 at TT and 112 at FF, worst
-                         0.514 ns at SS on the SE pin of a clock gate clone in bank 0
-clocks                   port registers up to 65.3 ps from the mean arrival at SS (limit 46.9 ps),
-                         and 19 clock pins over 60 ps of slew at TT (worst 133.1 ps)
+slack                    func setup -40.2 ps at SS (112 endpoints, TNS -1,799 ps), worst from bank
+                         1's ``bist_select`` into a data macro's write data; bist -39.0 ps; hold
+                         met in every mode at every corner
+electrical               112 pins over the slew limit at SS, 93 at TT and 89 at FF, worst
+                         0.569 ns at SS on the SE pin of a clock gate clone in bank 1; the ``clk``
+                         port meets the tree muxes with no buffer between
+clocks                   two clock pins at 60.95 ps of slew at TT (limit 60 ps); skew within
+                         ``clk`` 91.6 ps by ``make check-skew``
 ======================== ===========================================================================

@@ -62,3 +62,6 @@ named by its title in the last column.
    "Ninth database, tree and global route", "d46db98, flow of d46db98", "global route", "-25.6", "-903", "-26.8", "0", "--", "--", "Ninth routed database"
    "Ninth database, reroute stage (dropped)", "d46db98, flow of d46db98", "reroute", "-208.9 (reroute extraction)", "-1,747 (reroute extraction)", "+5.1 (FF)", "0", "0 router", "--", "Ninth routed database"
    "Ninth database, routed, ECO stage, final from the ECO stage", "d46db98, flow of 8d2fe8b", "GDS (route clean; ECO route clean on its fourth attempt)", "-29.9 (sign-off)", "-372 (sign-off)", "-9.6 (sign-off, capture FF)", "0", "0 router, DRC pass, LVS pass", "12,410", "Ninth routed database"
+   "Tenth database, tree stage on the ninth's placement", "d46db98, flow of 975802d", "clock tree", "0.0", "0", "+4.7 (FF)", "--", "--", "12,391", "Tenth routed database"
+   "Tenth database, global route, first trial", "d46db98, flow of 975802d", "global route (dropped)", "-0.5", "-0.5", "-18.9 (FF)", "0", "--", "--", "Tenth routed database"
+   "Tenth database, routed, ECO stage, final from the ECO stage", "d46db98, flow of a913a3c", "GDS (route clean; ECO route clean on its third attempt)", "-40.2 (sign-off)", "-1,799 (sign-off)", "+3.7 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,410", "Tenth routed database"

@@ -2,34 +2,34 @@
 
 The Sastamala IFU is the instruction cache that the eight compute units (CUs) of one GPU shader array share. It holds 32 KB in four banks of 8 KB, with 64-byte lines interleaved across the banks at 64 bytes, and returns one 32-byte fetch per bank per cycle. Each bank has 2-way tags with parity in one 64x64 register file and data in two 256x128 single-port macros, so the block carries twelve SRAM macros. Misses to one line are merged in a per-bank miss table, and a credited L2 link carries line requests out and fills and configuration packets back. The block is built in ASAP7 at 1,067 MHz (0.937 ns) and signed off flat as `sastamala_ifu`, in four modes: `func`, `shift`, `capture` and `bist`.
 
-![Routed layout of the ninth database after the ECO stage](runs/img/route_ninth.png)
+![Routed layout of the tenth database after the ECO stage](runs/img/route_tenth.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in [doc/interface.rst](doc/interface.rst) and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The figures below are from one whole `make signoff` on a clean checkout of d46db98, the ninth routed database: every stage from synthesis, a route with no marker, the flow's ECO stage and the final stage reading its output, with the flow of 8d2fe8b (run record Ninth routed database). `runs/signoff.csv` holds that run's figures. Setup at SS in func and bist misses by 29.9 ps at 46 endpoints (TNS -371.9 ps), hold in capture misses by 9.6 ps at FF on five scan-enable pins, 132 pins at SS are over the slew limit, and in the clocks group port registers stand up to 65.3 ps from the mean arrival (limit 46.9 ps) and 19 clock pins exceed 60 ps of slew at TT; these are the three open rows of `signoff/pending`, and the run's verdict was SIGNOFF FAIL with the clocks group failed, since the clocks row was added after it. The own skew check fails as well (131.1 ps within `clk`, 90 to 101 ps within three shift phases). Everything else passes: the reset assertion bounds, now timed through the synchronizers to every port gate and register, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function and logic checks, and the other own checks. The eighth routed database (3cded8f) passed the clocks group, hold and skew and missed setup by 70.6 ps with 58 slew pins (run record Slot copy in the miss tables), but it carries the three bugs mended in b685634. Each figure names its run record in `runs/`.
+The design is **not signed off**. The figures below are from one whole `make signoff` on the tenth routed database: RTL b685634, the SDC of d46db98 and the flow of a913a3c, laid out from the ninth database's placement through the tree, global route, detailed route, ECO and final stages (run record Tenth routed database). `runs/signoff.csv` holds that run's figures. The verdict was SIGNOFF OPEN with slack, clocks and electrical open. Hold is met in every mode at every corner (worst +3.7 ps). Setup at SS misses by 40.2 ps in func (112 endpoints, TNS -1,799 ps, worst from bank 1's `bist_select` into a data macro's write data) and by 39.0 ps in bist. 112 pins at SS are over the slew limit. In the clocks group the port registers pass, and two clock pins reach 60.95 ps of slew at TT against 60 ps. The own skew check fails within `clk` (91.6 ps) and passes within the four shift phases (54.6 to 76.8 ps). The hand-off views were built from this database; `make handoff-sims` passes, and the timing side of `make check-views` fails on the combinational arcs from `rst_n` that the models now carry and that the check does not compare. Everything else passes: the reset assertion bounds, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function and logic checks, and the other own checks. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func and bist -29.9 ps (46 endpoints each, TNS -371.9 ps), worst from bank 1's `rsp_mask` into port 3's return register; capture and shift met | Ninth routed database |
-| Hold in every mode at SS and FF | met in func, bist and shift; capture -4.5 ps at TT and -9.6 ps at FF on five `scan_en` to BIST fail flag paths | Ninth routed database |
-| Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | Ninth routed database, bench check |
-| Uncontended hit latency: at most 7 cycles | 7 | Ninth routed database, bench check |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on b685634; the four survivors are those of Bench and mutants and of Grant loop from registered requests (one proved equivalent, one unreached), all listed in their records | Ninth routed database |
-| Coverage: 90% of lines and branches | 100% and 100% on b685634, two exclusions with reasons | Ninth routed database |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -40.2 ps (112 endpoints, TNS -1,799 ps), worst from bank 1's `bist_select` into the west data macro's write data; bist -39.0 ps (67 endpoints); capture and shift met | Tenth routed database |
+| Hold in every mode at SS and FF | met in every mode at every corner (worst +3.7 ps, shift at FF) | Tenth routed database |
+| Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | Tenth routed database, bench check |
+| Uncontended hit latency: at most 7 cycles | 7 | Tenth routed database, bench check |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on b685634; the four survivors are those of Bench and mutants and of Grant loop from registered requests (one proved equivalent, one unreached), all listed in their records | Tenth routed database |
+| Coverage: 90% of lines and branches | 100% and 100% on b685634, two exclusions with reasons | Tenth routed database |
 | About 50,000 cells | 55,342 logic cells and 14,994 flops at synthesis of d46db98, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Ninth routed database; Cell count by unit |
 | Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan | `make check-shares`, Ninth routed database |
-| Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check. The assertion of `rst_n` (937 ps) and `trst_n` (2,500 ps) is timed from the pin through the synchronizers to every port gate and register, and met | First sign-off run; CI's early run; Ninth routed database |
-| SLVT at most 35% of cells | 6.3% of 77,042 cells | `make check-shares`, Ninth routed database |
-| Skew under 80 ps within clk and each phase | **not met**: 131.1 ps within `clk` over 14,990 flops; 92.7, 101.1, 90.2 and 69.0 ps within the four shift phases, with sign-off's SS parasitics | `make check-skew`, Ninth routed database |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,475.1 to 2,511.2 ps | `make check-skew`, Ninth routed database |
-| Hold buffers under 8% of cell area | 5.19% (6,317 cells) | `make check-shares`, Ninth routed database |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.62% on VDD and 1.55% on VSS (sign-off's ir group, SRAM power estimated); shift 0.60% and 0.63% at 1.25 times (`make check-ir-shift`) | Ninth routed database |
-| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router and the ECO stage's route; sign-off's routing check passes, grid on M8 and M9 | Ninth routed database |
-| DRC and LVS | DRC passes (0 violations) and LVS passes (black-box SRAMs, no device extraction in the kit) | Ninth routed database |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 468 to 469 flops (14,988), checked in CI on the stitched global placement; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after either reset, on the final netlist | `make check-floorplan`, `make scan-shift`, `make mbist-netlist`, `make reset-x`, Ninth routed database |
-| Hand-off views | not built from the ninth database; the last views were of the eighth (3cded8f), whose `make check-views` and `make handoff-sims` passed | Slot copy in the miss tables |
+| Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check. The assertion of `rst_n` (937 ps) and `trst_n` (2,500 ps) is timed from the pin through the synchronizers to every port gate and register, and met | First sign-off run; CI's early run; Tenth routed database |
+| SLVT at most 35% of cells | 6.3% of 77,018 cells | `make check-shares`, Tenth routed database |
+| Skew under 80 ps within clk and each phase | **not met** within `clk`: 91.6 ps over 14,990 flops; met within the four shift phases (76.8, 59.2, 67.6 and 54.6 ps), with sign-off's SS parasitics | `make check-skew`, Tenth routed database |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,483.9 to 2,517.4 ps | `make check-skew`, Tenth routed database |
+| Hold buffers under 8% of cell area | 5.16% (6,270 cells) | `make check-shares`, Tenth routed database |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.63% on VDD and 1.54% on VSS (sign-off's ir group, SRAM power estimated); shift not run again on this database | Tenth routed database; Ninth routed database |
+| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router and the ECO stage's route; sign-off's routing check passes, grid on M8 and M9 | Tenth routed database |
+| DRC and LVS | DRC passes (0 violations) and LVS passes (black-box SRAMs, no device extraction in the kit) | Tenth routed database |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 468 to 469 flops (14,988), checked in CI on the stitched global placement; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after either reset, on the final netlist | `make check-floorplan`, `make scan-shift`, `make mbist-netlist`, `make reset-x`, Tenth routed database |
+| Hand-off views | built from the tenth database; `make handoff-sims` passes (32 chains, MBIST on 12 macros, four-state reset); `make check-views` passes its layout side and fails its timing side on the combinational arcs from `rst_n` to the port gates, which it does not compare | Tenth routed database |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed four times since, each for a reason named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0), the stage A grant loop (929751c), and each miss table's copy of the announced slot with the start-up credit held back a cycle in which a beat leaves (3cded8f), for the slot path into the miss tables and for a return credit that `make late-ready-credit` showed lost when `l2_req_ready` rose at edge 63 or later. The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review, Grant loop review and Slot copy review). The fifth change (b685634) mends three bugs: the return buffer's grant hold, the choice between the march and the tag clear at the end of an MBIST drain, and the BIST compare. The bench, mutants and coverage ran again on it; the Murphi models were not run again and the change had no design review.
 
