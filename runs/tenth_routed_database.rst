@@ -123,6 +123,7 @@ clock pin slew, TT                   133.1 ps (19 pins)      60.95 ps (2 pins)
 skew within clk (make check-skew)    131.1 ps                91.6 ps
 skew within the shift phases         69.0 to 101.1 ps        54.6 to 76.8 ps
 IR drop, workload VDD / VSS          1.62 / 1.55%            1.63 / 1.54%
+IR drop in shift at 1.25 times       0.60 / 0.63%            0.61 / 0.62%
 power                                112.8 mW                113 mW
 DRC, LVS                             pass                    pass
 ==================================== ======================= =======================
@@ -138,6 +139,10 @@ The hand-off views were built from this database (``make handoff``). ``make
 handoff-sims`` passes: scan shift on 32 of 32 chains, MBIST with ``bist_done``
 after 2,567 cycles and no fail bit, and the four-state reset, once the netlist
 models gained ICGx5, which the global route stage's balance now places (87efd21).
+``make scan-shift``, ``make mbist-netlist``, ``make reset-x``, ``make check-shares``
+(SLVT 6.3%, hold buffers 5.16%) and ``make check-ir-shift`` pass on the final
+netlist and database; ``make check-skew`` fails as above.
+
 ``make check-views`` passes its layout side (sizes, pins, netlist ports, 32 chains
 with 14,988 scan flops) and fails its timing side on both corners::
 

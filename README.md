@@ -25,7 +25,7 @@ The design is **not signed off**. The figures below are from one whole `make sig
 | Skew under 80 ps within clk and each phase | **not met** within `clk`: 91.6 ps over 14,990 flops; met within the four shift phases (76.8, 59.2, 67.6 and 54.6 ps), with sign-off's SS parasitics | `make check-skew`, Tenth routed database |
 | Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,483.9 to 2,517.4 ps | `make check-skew`, Tenth routed database |
 | Hold buffers under 8% of cell area | 5.16% (6,270 cells) | `make check-shares`, Tenth routed database |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.63% on VDD and 1.54% on VSS (sign-off's ir group, SRAM power estimated); shift not run again on this database | Tenth routed database; Ninth routed database |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.63% on VDD and 1.54% on VSS (sign-off's ir group, SRAM power estimated); shift 0.61% and 0.62% at 1.25 times (`make check-ir-shift`) | Tenth routed database |
 | Signals on M1 to M7 | routed on M2 to M7 with no marker from the router and the ECO stage's route; sign-off's routing check passes, grid on M8 and M9 | Tenth routed database |
 | DRC and LVS | DRC passes (0 violations) and LVS passes (black-box SRAMs, no device extraction in the kit) | Tenth routed database |
 | 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 468 to 469 flops (14,988), checked in CI on the stitched global placement; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after either reset, on the final netlist | `make check-floorplan`, `make scan-shift`, `make mbist-netlist`, `make reset-x`, Tenth routed database |
