@@ -71,8 +71,7 @@ global route setup WNS/TNS -14.9 / -119 ps   -25.6 / -903 ps   -5.0 / -9.5 ps
 global route hold, FF      -9.1 ps           -26.8 ps          -18.9 ps
 skew, global route stage   67.3 ps           123.4 ps          76.4 ps
 detailed route             3,066 s, 0        3,622 s, 0        3,892 s, 0
-skew on the route's
-extraction (diagnosis)     not read          125.6 ps          90.4 ps
+skew, routed (diagnosis)   not read          125.6 ps          90.4 ps
 ECO stage                  5,944 s           3,793 s           6,132 s (route clean
                                                                on its third attempt,
                                                                two DRT-1231)
@@ -81,7 +80,7 @@ ECO hold, FF               +4.4 ps           +1.5 ps           +3.8 ps
 ECO slew pins (flow)       74                132               112
 ========================== ================= ================= =================
 
-The tree stage took 806 s. The skew on the route's extraction was read from the
+The tree stage took 806 s. The routed skew (diagnosis) was read from the
 detailed route's database with the ECO stage's first extraction
 (``5_3_eco_before.spef``), per unit and clock path. Its early end is sub-tree 2's
 register tree: the leaf buffers below ``clkbuf_1_1_0`` of that tree in the north
