@@ -54,7 +54,7 @@ Changes
 Stages
 ------
 
-The tree stage ran by ``make`` on a checkout of 975802d over the ninth database's
+The tree stage ran by ``make`` with the scripts of 975802d over the ninth database's
 placement (``3_3_place.odb``, whose inputs these changes leave alone). The global
 route stage ran with the scripts of a913a3c at six threads outside ``make``, as a
 trial with a report of the latest units appended, and its database was taken as the
