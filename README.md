@@ -74,4 +74,4 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
-The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day; the detailed route did not repeat (Sixth database rebuilt), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout, with an empty HOME) took 764 s on a clean checkout of 9009602 (with the chain stitching and check) beside the own checks of a sign-off run, 705 s on 80f0e84 beside a sign-off clocks run, 730 s on 8249412 beside the flow's global placement and tree stages, and 557 s on 38cd663 beside the tree and global route stages, on a machine where synthesis took 4 minutes and global placement 202 to 258 s. Earlier runs on a slower machine took 1,124 to 1,627 s (1,256 s on fcfa81e beside sign-off's clocks check on four jobs), over the 20-minute aim in all but one, with synthesis (about 7.5 minutes), the grid (2 minutes) and global placement (about 10) as most of it.
+The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day and in two runs of the tenth database's trial; the same tree gave 88.6 ps of skew before the balance at eight threads and 107.6 ps at six (Tenth routed database); the detailed route did not repeat (Sixth database rebuilt), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout, with an empty HOME) took 780 s on a clean checkout of 7162159 beside the own checks of a sign-off run, 764 s on 9009602 (with the chain stitching and check), 705 s on 80f0e84 beside a sign-off clocks run, 730 s on 8249412 beside the flow's global placement and tree stages, and 557 s on 38cd663 beside the tree and global route stages, on a machine where synthesis took 4 minutes and global placement 202 to 258 s. Earlier runs on a slower machine took 1,124 to 1,627 s (1,256 s on fcfa81e beside sign-off's clocks check on four jobs), over the 20-minute aim in all but one, with synthesis (about 7.5 minutes), the grid (2 minutes) and global placement (about 10) as most of it.
