@@ -100,7 +100,10 @@ The global route stage's first trial (975802d alone, six threads) ended at 87.2 
 of skew after repair. Its latest unit, port 6's return register gate clone 1 at
 528 ps, hung on a chain of two tree-stage delay buffers 40 um from the gate, where
 the balance had moved it, and 29 late units had no earlier net within 50 um, which
-led to a913a3c.
+led to a913a3c. The same trial at eight threads (outside ``make``) read 88.6 ps of
+skew before the balance against 107.6 ps at six, so the global route stage depends
+on the thread count; at six threads it gave the same figures in ``make`` and in a
+second run with a report appended.
 
 Sign-off
 --------
