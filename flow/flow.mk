@@ -166,10 +166,11 @@ $(eval $(call back_stage,3_2_chains,scan_stitch.tcl,3_1_global))
 $(eval $(call back_stage,4_1_cts,cts.tcl,3_3_place))
 $(eval $(call back_stage,5_1_grt,global_route.tcl,4_1_cts))
 $(eval $(call back_stage,5_2_route,detail_route.tcl,5_1_grt,$(ROUTE_THREADS)))
-# The final stage reads the ECO stage's output. On the ninth routed database the
-# reroute stage took setup at SS from -29.9 to -208.9 ps on the banks' rsp_mask
-# into port 3's return register, so it stays outside the build (make reroute).
-FINAL_INPUT ?= 5_3_eco
+# The final stage reads the clean-up stage's output. On the ninth routed
+# database the reroute stage took setup at SS from -29.9 to -208.9 ps on the
+# banks' rsp_mask into port 3's return register, so it stays outside the build
+# (make reroute).
+FINAL_INPUT ?= 5_5_clean
 $(eval $(call back_stage,6_final,finish.tcl,$(FINAL_INPUT)))
 
 # The ECO stage repairs the routed database on its own extraction and routes
@@ -183,6 +184,13 @@ $(FLOW_DIR)/5_3_eco.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_S
 $(eval $(call back_stage,5_4_reroute,eco_reroute.tcl,5_3_eco,$(ROUTE_THREADS)))
 $(FLOW_DIR)/5_4_reroute.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
 
+# The clean-up stage works on the ECO stage's routed database and its
+# extraction: a clk port buffer, one more delay ahead of the earliest register
+# groups, leaf drivers sized against 70 ps, unloaded clock buffers removed,
+# and the electrical, setup and hold repairs once more.
+$(eval $(call back_stage,5_5_clean,eco_clean.tcl,5_3_eco,$(ROUTE_THREADS)))
+$(FLOW_DIR)/5_5_clean.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
+
 # The tree stage and the global route share the clock procedures, and the
 # global route balances the leaves with the ECO stage's clock edits.
 $(FLOW_DIR)/4_1_cts.odb: $(call flow_sum,$(FLOW_SCRIPTS)/clock_procs.tcl)
@@ -194,12 +202,13 @@ scan-phases: $(FLOW_DIR)/3_2_chains.odb
 	tclsh $(FLOW_SCRIPTS)/scan_phases.tcl $(FLOW_DIR)/3_2_chains.txt > $(FLOW_DIR)/scan_chains.tcl
 	mv $(FLOW_DIR)/scan_chains.tcl $(PROJECT_DIR)/constraints/scan_chains.tcl
 
-.PHONY: chains cts global-route route eco reroute final scan-phases
+.PHONY: chains cts global-route route eco clean-eco reroute final scan-phases
 chains: $(FLOW_DIR)/3_2_chains.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+clean-eco: $(FLOW_DIR)/5_5_clean.odb
 reroute: $(FLOW_DIR)/5_4_reroute.odb
 final: $(FLOW_DIR)/6_final.odb
 
