@@ -197,31 +197,39 @@ release_wires
 step_done repair_timing
 
 # LEGALIZATION
-# Only new and resized cells may move.
+# Only cells that are new or resized since the reference may move.
+proc legalize_changed { reference } {
+  set added 0
+  set resized 0
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $reference $name] } {
+      incr added
+      continue
+    }
+    if { [lindex [dict get $reference $name] 0] ne [[$inst getMaster] getName] } {
+      incr resized
+      continue
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "$added cells added, $resized resized, [llength $locked] held in place"
+  incr ::added $added
+  incr ::resized $resized
+}
+
 set added 0
 set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $placed $name] } {
-    incr added
-    continue
-  }
-  if { [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName] } {
-    incr resized
-    continue
-  }
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "$added cells added, $resized resized, [llength $locked] held in place"
+legalize_changed $placed
 release_wires
 step_done placement
 
@@ -229,6 +237,36 @@ step_done placement
 global_route -end_incremental -congestion_report_file $reports/clean_congestion.rpt -verbose
 set grt_figures [concat [time_on_global_routes grt] [clock_summary grt_]]
 step_done global_route
+
+# SECOND REPAIR ON THE GLOBAL ROUTES
+# The rerouted clock nets move whole groups of flops: on the tenth routed
+# database the level-4 net that lost its unloaded buffers took the flops
+# below it about 50 ps earlier on its global route, and hold read -56.4 ps
+# from them. Setup and hold are repaired again on the global routes, with
+# 10 ps of hold margin for the clock nets' detailed routes.
+set snapshot {}
+foreach inst [$block getInsts] {
+  dict set snapshot [$inst getName] [list [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+est::set_parasitics_src placement
+freeze_clock_cells 1
+$clk_buffer setDoNotTouch 1
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+foreach pattern $::flow(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells $pattern]
+}
+freeze_clock_cells 0
+$clk_buffer setDoNotTouch 0
+legalize_changed $snapshot
+release_wires
+global_route -end_incremental -congestion_report_file $reports/clean_congestion2.rpt -verbose
+set grt_figures [concat $grt_figures [time_on_global_routes grt2] [clock_summary grt2_]]
+step_done second_repair
 
 # DETAILED ROUTE
 route_released
