@@ -61,8 +61,10 @@ check-views-bad:
 	@echo "check_views failed on the LEF with $(BAD_LEF_PIN) moved, as it must"
 
 # The timing side must fail on a copy of the slow model with one setup arc
-# 30 ps later than written.
+# 30 ps later than written, and on a second copy with the cell rise of one
+# output's reset arc 30 ps later.
 BAD_LIBERTY_PIN ?= l2_rsp_valid
+BAD_COMBINATIONAL_PIN ?= cu0_req_ready
 
 check-views-bad-liberty:
 	@rm -rf $(VIEWS_OUT)/bad_liberty && mkdir -p $(VIEWS_OUT)/bad_liberty/views
@@ -76,7 +78,19 @@ check-views-bad-liberty:
 	if [ $$status -eq 0 ]; then echo "check_views passed a model with a shifted setup arc"; exit 1; fi
 	@grep -q '^FAIL setup_rising_slow: .*$(BAD_LIBERTY_PIN) rise: model' $(VIEWS_OUT)/bad_liberty/result.txt
 	@test $$(grep -c '^FAIL' $(VIEWS_OUT)/bad_liberty/result.txt) -eq 1
+	@rm -rf $(VIEWS_OUT)/bad_combinational && mkdir -p $(VIEWS_OUT)/bad_combinational/views
+	@for view in $(VIEWS_DIR)/sastamala_ifu*; do ln -s $$view $(VIEWS_OUT)/bad_combinational/views/; done
+	rm $(VIEWS_OUT)/bad_combinational/views/sastamala_ifu_slow.lib
+	tclsh $(VIEWS_SCRIPTS)/damage.tcl shift-combinational $(VIEWS_DIR)/sastamala_ifu_slow.lib $(BAD_COMBINATIONAL_PIN) \
+		$(VIEWS_OUT)/bad_combinational/views/sastamala_ifu_slow.lib
+	@status=0; { $(call views_timing,$(VIEWS_OUT)/bad_combinational/views,$(VIEWS_OUT)/bad_combinational,slow); } \
+		> $(VIEWS_OUT)/bad_combinational/result.txt; \
+	cat $(VIEWS_OUT)/bad_combinational/result.txt; \
+	if [ $$status -eq 0 ]; then echo "check_views passed a model with a shifted reset arc"; exit 1; fi
+	@grep -q '^FAIL combinational_slow: .*$(BAD_COMBINATIONAL_PIN) from rst_n rise: model' $(VIEWS_OUT)/bad_combinational/result.txt
+	@test $$(grep -c '^FAIL' $(VIEWS_OUT)/bad_combinational/result.txt) -eq 1
 	@echo "check_views failed on the model with the $(BAD_LIBERTY_PIN) setup arc shifted, as it must"
+	@echo "check_views failed on the model with the $(BAD_COMBINATIONAL_PIN) reset arc shifted, as it must"
 
 # NETLIST SIMULATIONS OF THE HAND-OFF
 # The scan shift, MBIST and four-state reset benches, unchanged, on the

@@ -45,6 +45,32 @@ switch $mode {
       incr index
     }
   }
+  shift-combinational {
+    # Every cell rise value of the pin's first combinational arc is made 30 ps
+    # larger.
+    set state search
+    set index 0
+    foreach line $lines {
+      if { $state eq "search" && [string trim $line] eq "pin(\"$name\") \{" } {
+        set state pin
+      } elseif { $state ne "search" && [regexp {^\s*pin\(} $line] } {
+        break
+      } elseif { $state eq "pin" && [regexp {timing_type : combinational;} $line] } {
+        set state arc
+      } elseif { $state eq "arc" && [regexp {cell_rise} $line] } {
+        set state table
+      } elseif { $state eq "table" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent row] } {
+        set shifted {}
+        foreach value [split $row ,] {
+          lappend shifted [format %.5f [expr { [string trim $value] + 30.0 }]]
+        }
+        lset lines $index [format "%svalues(\"%s\");" $indent [join $shifted ,]]
+        incr damaged
+        break
+      }
+      incr index
+    }
+  }
   default {
     error "unknown damage $mode"
   }

@@ -6,12 +6,12 @@ set views [need_env VIEWS_DIR]
 # TOLERANCE
 # Every arc of the model must lie within 1% or 2 ps, whichever is larger, of
 # the same figure from flat timing of the netlist with the SPEF. Clock-to-output
-# arcs are compared with no load on the port, the condition they were written
-# at, and again at the constraints' port load of 5 fF, which is reported only:
-# the model scales its driver's delay with the load but leaves out the
-# resistance of the block's wire to the port. A timer adds the output pin's own
-# capacitance, which is that wire, to the load before it reads the table, and
-# so does this check.
+# and combinational arcs are compared with no load on the port, the condition
+# they were written at. Clock-to-output arcs are compared again at the
+# constraints' port load of 5 fF, which is reported only: the model scales its
+# driver's delay with the load but leaves out the resistance of the block's
+# wire to the port. A timer adds the output pin's own capacitance, which is
+# that wire, to the load before it reads the table, and so does this check.
 set tolerance_ps 2.0
 set tolerance_pct 1.0
 set port_load 5.0
@@ -144,7 +144,9 @@ puts "INFO flat: [file tail $netlist], [file tail $spef], [file tail $model_sdc]
 # CLOCK TO OUTPUT
 # The latest and earliest arrival of each clock edge at every output, with no
 # input delay set, so that only register paths arrive. Keys are {port clock
-# edge transition}.
+# edge transition}. The loaded figures are taken first, so that the input
+# checks and the combinational arcs run with no port load, as the model was
+# written.
 proc output_arrivals { load late_name early_name } {
   upvar 1 $late_name late $early_name early
   set_load $load [all_outputs]
@@ -178,8 +180,8 @@ proc output_arrivals { load late_name early_name } {
     }
   }
 }
-output_arrivals 0 late early
 output_arrivals $port_load loaded_late loaded_early
+output_arrivals 0 late early
 
 # INPUT CHECKS
 # Each input in turn launches at clk with no delay. Its setup figure is the
@@ -193,7 +195,8 @@ foreach port [all_inputs] {
   }
 }
 set_input_delay 0 -clock clk $inputs
-set unclocked_ends {}
+set unclocked_outputs {}
+set unclocked_inside {}
 foreach port $inputs {
   set name [get_full_name $port]
   foreach rf {rise fall} {
@@ -203,10 +206,16 @@ foreach port $inputs {
       }
       # With the preset and clear arcs timed, the reset inputs reach output
       # ports through the synchronizers under a path delay bound alone, with no
-      # capture clock. Such an end is no setup or hold arc of the model; it is
-      # counted and named below, not compared.
+      # capture clock. Such an end at a port is a combinational arc of the
+      # model. Inside the block it must be a gate output with no load.
       if { [$end target_clk] in {NULL {}} } {
-        dict set unclocked_ends "$name -> [get_full_name [$end pin]]" 1
+        set end_pin [$end pin]
+        if { [get_property $end_pin is_port] } {
+          set transition [dict get {^ rise v fall} [$end end_transition]]
+          dict set unclocked_outputs [list [get_full_name $end_pin] $name combinational $transition] 1
+        } else {
+          dict set unclocked_inside [get_full_name $end_pin] $end_pin
+        }
         continue
       }
       set clock [get_name [$end target_clk]]
@@ -228,12 +237,65 @@ foreach port $inputs {
   }
 }
 
-set unclocked_names [lsort [dict keys $unclocked_ends]]
-puts "INFO unclocked: [llength $unclocked_names] input to output path ends with no capture clock, not compared: [join [lrange $unclocked_names 0 5] {, }][expr { [llength $unclocked_names] > 6 ? " and [expr { [llength $unclocked_names] - 6 }] more" : "" }]"
+# ENDS WITH NO CAPTURE CLOCK
+# A gate output whose net has only its driver cannot be a model arc, and is
+# named. An end inside the block that drives a load fails.
+set dangling {}
+set loaded_inside {}
+dict for {end_name end_pin} $unclocked_inside {
+  set loads {}
+  set net [get_nets -quiet -of_objects $end_pin]
+  if { $net ni {{} NULL} } {
+    foreach load [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+      if { [get_full_name $load] ne $end_name } {
+        lappend loads [get_full_name $load]
+      }
+    }
+  }
+  if { [get_property $end_pin direction] eq "output" && [llength $loads] == 0 } {
+    lappend dangling $end_name
+  } else {
+    lappend loaded_inside "$end_name ([get_property $end_pin direction], [llength $loads] other pins on its net)"
+  }
+}
+set dangling [lsort $dangling]
+puts "INFO dangling_$corner: [llength $dangling] gate outputs without a load end paths with no capture clock: [join $dangling {, }]"
+
+# COMBINATIONAL ARCS
+# The latest arrival at each output from each input that reaches it with no
+# capture clock, by output transition, less the launching clock edge. Keys are
+# {port input combinational transition}.
+set combinational_pairs {}
+foreach arc $arcs {
+  if { [dict get $arc type] eq "combinational" } {
+    dict set combinational_pairs [list [dict get $arc pin] [dict get $arc related]] 1
+  }
+}
+foreach key [dict keys $unclocked_outputs] {
+  dict set combinational_pairs [lrange $key 0 1] 1
+}
+foreach pair [dict keys $combinational_pairs] {
+  lassign $pair pin related
+  set from [get_ports -quiet $related]
+  set to [get_ports -quiet $pin]
+  if { $from eq "" || $to eq "" } {
+    continue
+  }
+  foreach rf {rise fall} {
+    foreach end [find_timing_paths -from $from -${rf}_to $to -path_delay max] {
+      if { ![regexp {\s[v^](?:max|min) (\S+) ([v^]) } [[$end path] tag] -> clock mark] } {
+        stop "$related to $pin: no launching clock in [[$end path] tag]"
+      }
+      set edge [expr { $mark eq "^" ? "rise" : "fall" }]
+      set combinational_late([list $pin $related combinational $rf]) \
+        [sta::time_sta_ui [expr { [$end data_arrival_time] - [[sta::find_clock $clock] time $edge] }]]
+    }
+  }
+}
 
 # COMPARISON
 # Differences are the model less flat timing.
-foreach type {setup_rising hold_rising rising_edge loaded} {
+foreach type {setup_rising hold_rising rising_edge loaded combinational} {
   set compared($type) 0
   set worst($type) {0 none}
   set outside($type) {}
@@ -292,6 +354,24 @@ foreach arc $arcs {
         compare loaded [table_value {*}$table_entry [expr { $port_load + $capacitance($pin) }]] $loaded_late($key) "$pin $rf"
       }
     }
+    combinational {
+      if { ![info exists capacitance($pin)] } {
+        stop "$lib_file: output $pin has no capacitance"
+      }
+      foreach {table rf} {cell_rise rise cell_fall fall} {
+        if { ![dict exists $tables $table] } {
+          continue
+        }
+        set key [list $pin $related combinational $rf]
+        lappend modelled $key
+        if { ![info exists combinational_late($key)] } {
+          lappend not_flat "$pin from $related $rf"
+          continue
+        }
+        compare combinational [table_value {*}[dict get $tables $table] $capacitance($pin)] \
+          $combinational_late($key) "$pin from $related $rf"
+      }
+    }
     min_clock_tree_path - max_clock_tree_path {
       dict for {table entry} $tables {
         lappend clock_tree "$pin [lindex [split $type _] 0] [dict get $arc sense] $table [format %.1f [lindex $entry 1 0]]"
@@ -306,18 +386,21 @@ foreach arc $arcs {
 # Arcs that flat timing finds and the model lacks.
 set modelled [lsort $modelled]
 set not_modelled {}
-foreach key [concat [array names check_value] [array names late]] {
+foreach key [lsort -unique [concat [array names check_value] [array names late] [array names combinational_late] [dict keys $unclocked_outputs]]] {
   if { [lsearch -exact -sorted $modelled $key] < 0 } {
     lappend not_modelled [join $key " "]
   }
 }
 
-foreach {type label} {setup_rising setup hold_rising hold rising_edge "clock-to-output"} {
+foreach {type label} {setup_rising setup hold_rising hold rising_edge "clock-to-output" combinational combinational} {
   lassign $worst($type) difference where
   result [expr { $compared($type) > 0 && [llength $outside($type)] == 0 }] ${type}_$corner \
     [format "%d %s arcs, largest difference %+.2f ps (%s); outside %.0f ps or %.0f%%: %s" \
       $compared($type) $label $difference $where $tolerance_ps $tolerance_pct [some $outside($type)]]
 }
+set output_ends [lsort -unique [lmap key [dict keys $unclocked_outputs] { lindex $key 0 }]]
+result [expr { [llength $loaded_inside] == 0 }] unclocked_$corner \
+  "[llength $output_ends] output ports and [llength $dangling] gate outputs without a load end paths with no capture clock; inside the block with a load: [some $loaded_inside]"
 result [expr { [llength $not_flat] == 0 && [llength $not_modelled] == 0 }] arcs_$corner \
   "[llength $modelled] model arcs; without a flat path: [some $not_flat]; flat arcs not in the model: [some $not_modelled]"
 
