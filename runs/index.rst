@@ -65,3 +65,5 @@ named by its title in the last column.
    "Tenth database, tree stage on the ninth's placement", "d46db98, flow of 975802d", "clock tree", "0.0", "0", "+4.7 (FF)", "--", "--", "12,391", "Tenth routed database"
    "Tenth database, global route, first trial", "d46db98, flow of 975802d", "global route (dropped)", "-0.5", "-0.5", "-18.9 (FF)", "0", "--", "--", "Tenth routed database"
    "Tenth database, routed, ECO stage, final from the ECO stage", "d46db98, flow of a913a3c", "GDS (route clean; ECO route clean on its third attempt)", "-40.2 (sign-off)", "-1,799 (sign-off)", "+3.7 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,410", "Tenth routed database"
+   "Tenth database, clean-up stage, first trial without the second repair", "d46db98, flow of 3038e8b", "global route (stopped in the detailed route)", "-17.3", "-156", "-56.4 (FF)", "0", "--", "--", "Clean-up stage on the tenth database"
+   "Tenth database, clean-up stage, final from the clean-up stage", "d46db98, flow of 3a98a09", "GDS (route clean on its second attempt)", "-31.5 (sign-off)", "-684 (sign-off)", "+3.1 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,467", "Clean-up stage on the tenth database"
