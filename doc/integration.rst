@@ -144,11 +144,11 @@ rail at 1.25 times its workload's power (2.4% at the workload), covers the path 
 those feed points to the cell pins. Drop in the package and bumps above the feed
 points belongs to the chip's share of the supply budget.
 
-Sign-off reads 1.67% on VDD and 1.54% on VSS at the workload on the fifth routed
-database, which has the present grid, at 113.5 mW of workload power with the SRAM
-power estimated (Fifth routed database). The shift drop at 1.25 times is
-0.63% on VDD and 0.54% on VSS (phase 0, 16.6 mW at 1.25 times). The second routed database, with the grid before this one, read
-4.47% and 3.53%.
+Sign-off reads 1.63% on VDD and 1.54% on VSS at the workload on the final database
+of the clean-up stage, at 113.0 mW of workload power with the SRAM power estimated
+(Clean-up stage on the tenth database). The shift drop at 1.25 times is 0.61% on VDD
+and 0.63% on VSS there. The second routed database, with the grid before this one,
+read 4.47% and 3.53%.
 
 Clocks
 ======
@@ -165,6 +165,11 @@ Clocks
    * - ``clk``, func and bist
      - 0.937 ns
      - 28 ps setup, 8 ps hold
+     - 420.7 to 481.4 ps at SS (mean 450.8 ps), skew 60.8 ps
+     - Clean-up stage on the tenth database
+   * - ``clk``, func and bist
+     - 0.937 ns
+     - as above
      - 355.4 to 532.9 ps at SS, skew 177.5 ps
      - Bundled grid and the ECO stage
    * - ``clk``, func and bist
@@ -185,13 +190,18 @@ Clocks
    * - ``tclk``
      - 2.5 ns
      - as above
-     - about 30 ps at the phase counter, with no buffer between
-     - First sign-off run
+     - 43.3 ps at the phase counter, through one clock buffer
+     - Clean-up stage on the tenth database
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns, 1.25 ns pulses
      - as above
      - about 700 ps after ``tclk``
      - First sign-off run
+   * - ``tclk_ph0`` to ``tclk_ph3``, shift
+     - 10 ns
+     - as above
+     - skew 54.4 to 59.4 ps within a phase
+     - Clean-up stage on the tenth database
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns
      - as above
@@ -211,11 +221,12 @@ their rising edges are 2,500 ps apart by design.
 =============================== ======================= ================================
 Phase offsets at the flops      Measured (ps)           Run
 =============================== ======================= ================================
+each phase to the next          2,484.0 to 2,516.3      Clean-up stage on the tenth database
 each phase to the next          2,402.0 to 2,567.8      Bundled grid and the ECO stage
 each phase to the next          2,450.2 to 2,558.3      First sign-off run
 =============================== ======================= ================================
 
-The target is 2,500 ps plus or minus 200 ps, and both runs meet it.
+The target is 2,500 ps plus or minus 200 ps, and every run meets it.
 
 The outside delays of the SDC count from the clock pin of the register whose arrival
 is nearest the mean arrival of that clock at the block's registers, not from the
@@ -350,15 +361,20 @@ the kit gives the macros a typical view only. Sign-off also times the TT corner 
 all four modes (First sign-off run). The models cover the functional mode only, and
 the models are written from the functional SDC without its driving cell, port
 delays, loads or derates, so they carry neither derates nor uncertainty.
-``make check-views`` holds every setup, hold and clock-to-output arc of each model
-to flat timing of the netlist with the SPEF at the same corner, within 1% or 2 ps,
-whichever is larger, with no load on the outputs. At a 5 fF port load the models
-read early by up to 12.2 ps where the block's wire to a port is long
-(``l2_req_id[0]``). A model holds only the latest clock-to-output arrival of an
-output, and the earliest is up to 393.2 ps earlier at the slow corner (209.4 ps at
-the fast one), so hold at the chip level cannot be judged on these models. The
-views were last built and checked from the fifth routed database (Fifth routed
-database), and none has been read back by a top level.
+The models carry a combinational arc from ``rst_n`` to each of the 18 outputs behind
+the reset synchronizer (``cuN_req_ready``, ``cuN_rsp_valid``, ``l2_req_valid``,
+``l2_rsp_credit``) and from ``trst_n`` to ``scan_phase`` (its falling edge only). These
+arcs are how a chip-level timer sees the reset assertion through the block, so they
+are part of the models. ``make check-views`` holds every setup, hold,
+clock-to-output and combinational arc of each model to flat timing of the netlist
+with the SPEF at the same corner, within 1% or 2 ps, whichever is larger, with no
+load on the outputs. At a 5 fF port load the models read early by up to 4.7 ps where
+the block's wire to a port is long (``l2_req_addr[14]``). A model holds only the
+latest clock-to-output arrival of an output, and the earliest is up to 328.5 ps
+earlier at the slow corner (223.3 ps at the fast one), so hold at the chip level
+cannot be judged on these models. The views were last built and checked from the
+final database of the clean-up stage (Clean-up stage on the tenth database), and
+none has been read back by a top level.
 
 Power
 =====
@@ -381,25 +397,22 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. The whole sign-off run of the tenth routed database
-(RTL b685634 with the SDC of d46db98 and the flow of a913a3c, the flow's ECO stage
-and the final stage on its output) passes every group but three, which are open:
-slack, electrical and clocks. Hold is met in every mode. The skew within ``clk`` is
-91.6 ps, over its 80 ps target, and within each shift phase under it (run record
-"Tenth routed database"). The hand-off views are built from the tenth database; the
-timing side of ``make check-views`` fails on the Liberty models' combinational arcs
-from ``rst_n`` to the port gates, which it does not compare.
+The block is not signed off. The whole sign-off run of the final database of the
+clean-up stage (RTL b685634 with the SDC of d46db98 and the flow of 3a98a09, the
+tenth routed database through the ECO and clean-up stages) passes every group but
+slack and electrical, which are open. Hold is met in every mode, the clocks items
+pass, and the skew is 60.8 ps within ``clk`` and at most 59.4 ps within each shift
+phase (run record "Clean-up stage on the tenth database"). The hand-off views are
+built from that database and pass ``make check-views`` and ``make handoff-sims``.
 Every open item of the sign-off stands below.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func setup -40.2 ps at SS (112 endpoints, TNS -1,799 ps), worst from bank
-                         1's ``bist_select`` into a data macro's write data; bist -39.0 ps; hold
-                         met in every mode at every corner
-electrical               112 pins over the slew limit at SS, 93 at TT and 89 at FF, worst
-                         0.569 ns at SS on the SE pin of a clock gate clone in bank 1; the ``clk``
-                         port meets the tree muxes with no buffer between
-clocks                   two clock pins at 60.95 ps of slew at TT (limit 60 ps); skew within
-                         ``clk`` 91.6 ps by ``make check-skew``
+slack                    func and bist setup -31.5 ps at SS (76 and 48 endpoints, TNS -684 and
+                         -513 ps), worst from the L2 link's ``beat_read_q`` into bank 3's line
+                         buffer; hold met in every mode at every corner
+electrical               92 pins over the slew limit at SS, 82 at TT and 81 at FF, worst
+                         0.571 ns at SS on the SE pin of a clock gate clone in bank 1, on nets
+                         routed 1.7 to 3.7 times their span
 ======================== ===========================================================================
