@@ -85,7 +85,7 @@ stage time                   --                 3,156 s
 Of the 532 cells added, 467 are hold buffers (HB4xp67), 60 the slew repair's
 buffers, four the delay buffers of the early groups and one the clock port
 buffer; the resizer's messages counted 12 and 103 hold buffers for its two hold
-repairs, so each of its insertions can be a chain. The global route estimate read
+repairs, so those counts are not counts of cells. The global route estimate read
 91.3 ps of skew after the second repair, and the
 routed extraction 60.8 ps. The clock port buffer moved every arrival by about
 19 ps.
