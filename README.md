@@ -13,7 +13,7 @@ The design is **not signed off**. The figures below are from one whole `make sig
 | Target (requirements) | Measured | Run |
 |---|---|---|
 | 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -31.5 ps (76 endpoints, TNS -684 ps), worst from the L2 link's `beat_read_q` into bank 3's line buffer; bist -31.5 ps (48 endpoints); capture and shift met | Clean-up stage on the tenth database |
-| Hold in every mode at SS and FF | met in every mode at every corner (worst +3.1 ps, func and capture at FF) | Clean-up stage on the tenth database |
+| Hold in every mode at SS and FF | met in every mode at every corner (worst +3.1 ps, func, capture and bist at FF) | Clean-up stage on the tenth database |
 | Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | Clean-up stage on the tenth database, bench check |
 | Uncontended hit latency: at most 7 cycles | 7 | Clean-up stage on the tenth database, bench check |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on b685634; the four survivors are those of Bench and mutants and of Grant loop from registered requests (one proved equivalent, one unreached), all listed in their records | Clean-up stage on the tenth database |
