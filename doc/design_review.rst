@@ -539,7 +539,13 @@ the latest being the balance fix's database with the ECO and reroute stages
        sign-off's SS extraction (Reroute stage on the ECO stage). The best so far,
        105.9 ps within ``clk``, came from the ECO stage's own balance on the fifth
        routed database, which has since been taken out (ECO stage in the flow).
-       ``make check-skew`` measures at SS only. Open.
+       ``make check-skew`` measures at SS only. The clean-up stage (3a98a09) then
+       delays the register groups more than 30 ps under the median and removes clock
+       buffers that drive nothing, on the ECO stage's extraction, and repairs hold
+       again on the global routes. On the tenth database with it, ``make
+       check-skew`` reads 60.8 ps within ``clk`` and 58.1, 59.4, 54.4 and 55.6 ps
+       within the shift phases, and hold is met in every mode at every corner
+       (Clean-up stage on the tenth database). Closed.
    * - C19
      - The held set named the muxes and buffers, not the clock gates and clones,
        delay buffers, port buffer, ``tclk`` buffer, phase gates or lockup latches, and a
@@ -549,9 +555,9 @@ the latest being the balance fix's database with the ECO and reroute stages
        the set by query: the tree muxes, every buffer and inverter below them,
        delay and balance buffers included, and the ``tclk`` buffer. The gates and
        clones stay free for repair of their enables, and the phase gates and lockup
-       latches are not held. The ``clk`` pin drives the muxes with no port buffer.
-       The global route and ECO stages upsize slow leaf drivers before they hold
-       the tree. The swaps name their runs.
+       latches are not held. The clean-up stage puts a buffer between the ``clk``
+       pin and the muxes. The global route, ECO and clean-up stages upsize slow leaf
+       drivers before they hold the tree. The swaps name their runs.
      - Sign-off's electrical check on the balance fix's database with the ECO and
        reroute stages finds 84 pins over the slew limit at SS, 79 at TT and 88 at
        FF, the worst 0.452 ns at SS on ``place21741/A``, with the clock gates'
@@ -559,7 +565,12 @@ the latest being the balance fix's database with the ECO and reroute stages
        The clocks check did not finish on that database. On the ECO stage's output,
        whose clock wires the reroute stage keeps, its clock pin slew item passes
        (ECO stage on the balance fix). The masters of the clock cells before and
-       after repair were not read. Open.
+       after repair were not read. On the tenth database with the clean-up stage,
+       the clock pin slew item passes at 59.93 ps at TT, no input is unbuffered,
+       and 92 pins at SS, 82 at TT and 81 at FF are over the slew limit, the worst
+       0.571 ns at SS on SE pins of bank 1's data register gates, on nets routed 1.7
+       to 3.7 times their span (Clean-up stage on the tenth database). Open for
+       the slew.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the
@@ -869,7 +880,8 @@ runs named below pass again on 929751c (Grant loop from registered requests).
      - Holds. On the balance fix's database with the ECO and reroute stages, hold
        in shift is met at SS, TT and FF, but ``make check-skew`` reads 91.3, 103.5,
        197.7 and 73.8 ps within the phases, against 80 ps (Reroute stage on the ECO
-       stage). Closed for hold between phases, open for the skew (C18).
+       stage). On the tenth database with the clean-up stage the phases read 54.4
+       to 59.4 ps (Clean-up stage on the tenth database). Closed.
 
 Grant loop review
 -----------------

@@ -400,8 +400,8 @@ Known limits
 The block is not signed off. The whole sign-off run of the final database of the
 clean-up stage (RTL b685634 with the SDC of d46db98 and the flow of 3a98a09, the
 tenth routed database through the ECO and clean-up stages) passes every group but
-slack and electrical, which are open. Hold is met in every mode, the clocks items
-pass, and the skew is 60.8 ps within ``clk`` and at most 59.4 ps within each shift
+slack and electrical, which are open. Hold is met in every mode, the clocks group
+passes, and the skew is 60.8 ps within ``clk`` and at most 59.4 ps within each shift
 phase (run record "Clean-up stage on the tenth database"). The hand-off views are
 built from that database and pass ``make check-views`` and ``make handoff-sims``.
 Every open item of the sign-off stands below.

@@ -109,7 +109,10 @@ electrical are open against their rows, and clocks failed on one item only::
     FAIL  clocks       41 of 42 items passed, 3056 s
             fail pending/*: nothing fails under the pending row sastamala_ifu:clocks: remove the row
 
-Every clock item passed, so the row was removed.
+Every clock item passed, so the row was removed, and ``signoff run --only clocks``
+with its own output folder then passed::
+
+    PASS  clocks       41 of 41 items passed, 2247 s
 
 ==================================== ======================= =======================
 Figure                               Tenth (a913a3c)         Clean-up (3a98a09)

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The figures below are from one whole `make signoff` on the final database of the clean-up stage: RTL b685634, the SDC of d46db98 and the flow of 3a98a09, laid out from the ninth database's placement through the tree, global route, detailed route, ECO, clean-up and final stages (run records Tenth routed database and Clean-up stage on the tenth database). `runs/signoff.csv` holds that run's figures. The verdict was SIGNOFF FAIL with slack and electrical open, and with clocks failing only because its row in `signoff/pending` no longer named a miss; every clock item passed and the row is gone. Hold is met in every mode at every corner (worst +3.1 ps). Setup at SS misses by 31.5 ps in func (76 endpoints, TNS -684 ps, worst from the L2 link's `beat_read_q` into bank 3's line buffer) and in bist (48 endpoints). 92 pins at SS are over the slew limit. The own skew check passes within `clk` (60.8 ps) and within the four shift phases (54.4 to 59.4 ps). The hand-off views were built from this database, and `make check-views` (every model arc, the combinational arcs from `rst_n` and `trst_n` included) and `make handoff-sims` pass. Everything else passes: the clocks items, the reset assertion bounds, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function and logic checks, and the other own checks. Each figure names its run record in `runs/`.
+The design is **not signed off**. The figures below are from one whole `make signoff` on the final database of the clean-up stage: RTL b685634, the SDC of d46db98 and the flow of 3a98a09, laid out from the ninth database's placement through the tree, global route, detailed route, ECO, clean-up and final stages (run records Tenth routed database and Clean-up stage on the tenth database). `runs/signoff.csv` holds that run's figures. The verdict was SIGNOFF FAIL with slack and electrical open, and with clocks failing only because its row in `signoff/pending` no longer named a miss; every clock item passed, the row is gone, and `signoff run --only clocks` then passed all 41 items. Hold is met in every mode at every corner (worst +3.1 ps). Setup at SS misses by 31.5 ps in func (76 endpoints, TNS -684 ps, worst from the L2 link's `beat_read_q` into bank 3's line buffer) and in bist (48 endpoints). 92 pins at SS are over the slew limit. The own skew check passes within `clk` (60.8 ps) and within the four shift phases (54.4 to 59.4 ps). The hand-off views were built from this database, and `make check-views` (every model arc, the combinational arcs from `rst_n` and `trst_n` included) and `make handoff-sims` pass. Everything else passes: the clocks items, the reset assertion bounds, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function and logic checks, and the other own checks. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
