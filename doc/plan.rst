@@ -494,6 +494,12 @@ from the sub-tree roots"), and later flops can only move to earlier tree nets.
   then came 12.4 ps later rather than earlier, since a changed net there is
   judged on its placement estimate (Fifth routed database, section The ECO
   stage).
+- A clean-up stage after the ECO stage trims both ends on the extraction
+  without moving gates: each register group more than 30 ps under the median
+  flop arrival takes one more ``BUFx4`` ahead of it, and clock buffers that the
+  balance left driving nothing are removed, so that their tree nets are routed
+  again without them. Hold is then repaired on the extraction and again on the
+  global routes (Clean-up stage on the tenth database).
 - The tree muxes, every buffer and inverter of the trees below them (delay and
   balance buffers included) and the ``tclk`` buffer are held still while data
   paths are repaired. The clock gates and their clones are left free so that
@@ -501,21 +507,23 @@ from the sub-tree roots"), and later flops can only move to earlier tree nets.
   not held either. Timing repair swapped eight tree buffers to SLVT in the
   global route stage of the second routed database, and two tree muxes in the
   tree stage on the netlist of 648c4f1, which moved whole sub-trees 40 to 63 ps
-  early. The global route and ECO stages take leaf drivers with slow clock pins
-  one size up before they hold the tree.
+  early. The global route, ECO and clean-up stages take leaf drivers with slow
+  clock pins one size up before they hold the tree (75 ps at SS, and 70 ps in
+  the clean-up stage, since 60 ps at TT is about 72.9 ps at SS).
 - ``tclk`` gets one clock buffer ahead of the phase counter, its synchronizer
   and the four phase gates. Each phase gate is an ``ICGx1`` beside ``tclk`` at the
   east edge, about 137 um from its tree mux, so each gate output gets a ``BUFx12``
   beside the gate that drives that wire. The phase gate buffers are held with the
-  ``tclk`` buffer.
+  ``tclk`` buffer. ``clk`` meets the four tree muxes through one ``BUFx16f``
+  beside its pin, which the clean-up stage inserts.
 
 Each stage makes its clock edits before it repairs the data paths, so hold is
 repaired after the last clock change of the stage. The tree stage builds the clock
 gate clones, the port buffers and the test control trees, the ``tclk`` buffer, the
 tree, the sub-tree and leaf balance and the macro clocks, and then repairs design
 rules, setup and hold. The global route stage balances first and then repairs in
-the same order; the ECO stage makes its port and leaf driver edits and then
-repairs. In shift each phase runs through its sub-tree with
+the same order; the ECO and clean-up stages make their port and clock edits and
+then repair. In shift each phase runs through its sub-tree with
 the delay buffers that were balanced for ``clk``, so the phase offsets and the skew
 within each phase are measured in shift mode on that tree.
 
