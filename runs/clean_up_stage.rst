@@ -6,7 +6,9 @@ within ``clk`` (91.6 ps against 80), clock pin slew (60.95 ps at TT on two pins
 against 60) and the slew count (112 pins at SS against the eighth's 58). Sign-off's
 electrical group also counted ``clk`` as an input with no buffer. This run adds a
 clean-up stage (``5_5_clean``, 3038e8b and 3a98a09) between the ECO stage and the
-final stage, and runs it on the tenth database's ECO output.
+final stage, and runs it on the tenth database's ECO output. The clean-up and
+final stages ran by ``make final``; the earlier stages' databases were the tenth's
+and did not rerun.
 
 Causes
 ------
