@@ -166,11 +166,11 @@ $(eval $(call back_stage,3_2_chains,scan_stitch.tcl,3_1_global))
 $(eval $(call back_stage,4_1_cts,cts.tcl,3_3_place))
 $(eval $(call back_stage,5_1_grt,global_route.tcl,4_1_cts))
 $(eval $(call back_stage,5_2_route,detail_route.tcl,5_1_grt,$(ROUTE_THREADS)))
-# The final stage reads the clean-up stage's output. On the ninth routed
+# The final stage reads the slew stage's output. On the ninth routed
 # database the reroute stage took setup at SS from -29.9 to -208.9 ps on the
 # banks' rsp_mask into port 3's return register, so it stays outside the build
 # (make reroute).
-FINAL_INPUT ?= 5_5_clean
+FINAL_INPUT ?= 5_6_slew
 $(eval $(call back_stage,6_final,finish.tcl,$(FINAL_INPUT)))
 
 # The ECO stage repairs the routed database on its own extraction and routes
@@ -191,6 +191,11 @@ $(FLOW_DIR)/5_4_reroute.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FL
 $(eval $(call back_stage,5_5_clean,eco_clean.tcl,5_3_eco,$(ROUTE_THREADS)))
 $(FLOW_DIR)/5_5_clean.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
 
+# The slew stage splits the clean-up stage's nets that are routed far round
+# and come near the slew limit, and routes them again.
+$(eval $(call back_stage,5_6_slew,eco_slew.tcl,5_5_clean,$(ROUTE_THREADS)))
+$(FLOW_DIR)/5_6_slew.odb: $(call flow_sum,$(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/clock_procs.tcl $(FLOW_SCRIPTS)/spef_drop.py)
+
 # The tree stage and the global route share the clock procedures, and the
 # global route balances the leaves with the ECO stage's clock edits.
 $(FLOW_DIR)/4_1_cts.odb: $(call flow_sum,$(FLOW_SCRIPTS)/clock_procs.tcl)
@@ -202,13 +207,14 @@ scan-phases: $(FLOW_DIR)/3_2_chains.odb
 	tclsh $(FLOW_SCRIPTS)/scan_phases.tcl $(FLOW_DIR)/3_2_chains.txt > $(FLOW_DIR)/scan_chains.tcl
 	mv $(FLOW_DIR)/scan_chains.tcl $(PROJECT_DIR)/constraints/scan_chains.tcl
 
-.PHONY: chains cts global-route route eco clean-eco reroute final scan-phases
+.PHONY: chains cts global-route route eco clean-eco slew-eco reroute final scan-phases
 chains: $(FLOW_DIR)/3_2_chains.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 clean-eco: $(FLOW_DIR)/5_5_clean.odb
+slew-eco: $(FLOW_DIR)/5_6_slew.odb
 reroute: $(FLOW_DIR)/5_4_reroute.odb
 final: $(FLOW_DIR)/6_final.odb
 
