@@ -569,8 +569,13 @@ the latest being the balance fix's database with the ECO and reroute stages
        the clock pin slew item passes at 59.93 ps at TT, no input is unbuffered,
        and 92 pins at SS, 82 at TT and 81 at FF are over the slew limit, the worst
        0.571 ns at SS on SE pins of bank 1's data register gates, on nets routed 1.7
-       to 3.7 times their span (Clean-up stage on the tenth database). Open for
-       the slew.
+       to 3.7 times their span (Clean-up stage on the tenth database). The slew
+       stage (4420256) then gives each non-clock net with a pin within 25% of the
+       limit on its extraction a strong driver where its own is weak and splits it
+       with a 30 um wire length limit. With it, sign-off's electrical group passes:
+       no pin is over the slew limit in any mode, the worst 251.6 ps at SS, and the
+       clock pin slew item passes at 59.91 ps at TT (Slew stage on the clean-up
+       stage's database). Closed.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the

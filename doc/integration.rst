@@ -144,9 +144,9 @@ rail at 1.25 times its workload's power (2.4% at the workload), covers the path 
 those feed points to the cell pins. Drop in the package and bumps above the feed
 points belongs to the chip's share of the supply budget.
 
-Sign-off reads 1.63% on VDD and 1.54% on VSS at the workload on the final database
-of the clean-up stage, at 113.0 mW of workload power with the SRAM power estimated
-(Clean-up stage on the tenth database). The shift drop at 1.25 times is 0.61% on VDD
+Sign-off reads 1.62% on VDD and 1.54% on VSS at the workload on the final database
+of the slew stage, at 113.0 mW of workload power with the SRAM power estimated
+(Slew stage on the clean-up stage's database). The shift drop at 1.25 times is 0.61% on VDD
 and 0.63% on VSS there. The second routed database, with the grid before this one,
 read 4.47% and 3.53%.
 
@@ -165,8 +165,8 @@ Clocks
    * - ``clk``, func and bist
      - 0.937 ns
      - 28 ps setup, 8 ps hold
-     - 420.7 to 481.4 ps at SS (mean 450.8 ps), skew 60.8 ps
-     - Clean-up stage on the tenth database
+     - 420.9 to 481.9 ps at SS (mean 451.1 ps), skew 61.0 ps
+     - Slew stage on the clean-up stage's database
    * - ``clk``, func and bist
      - 0.937 ns
      - as above
@@ -191,7 +191,7 @@ Clocks
      - 2.5 ns
      - as above
      - 43.3 ps at the phase counter, through one clock buffer
-     - Clean-up stage on the tenth database
+     - Slew stage on the clean-up stage's database
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns, 1.25 ns pulses
      - as above
@@ -200,8 +200,8 @@ Clocks
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns
      - as above
-     - skew 54.4 to 59.4 ps within a phase
-     - Clean-up stage on the tenth database
+     - skew 54.9 to 59.1 ps within a phase
+     - Slew stage on the clean-up stage's database
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns
      - as above
@@ -221,7 +221,7 @@ their rising edges are 2,500 ps apart by design.
 =============================== ======================= ================================
 Phase offsets at the flops      Measured (ps)           Run
 =============================== ======================= ================================
-each phase to the next          2,484.0 to 2,516.3      Clean-up stage on the tenth database
+each phase to the next          2,483.7 to 2,524.5      Slew stage on the clean-up stage's database
 each phase to the next          2,402.0 to 2,567.8      Bundled grid and the ECO stage
 each phase to the next          2,450.2 to 2,558.3      First sign-off run
 =============================== ======================= ================================
@@ -370,10 +370,10 @@ clock-to-output and combinational arc of each model to flat timing of the netlis
 with the SPEF at the same corner, within 1% or 2 ps, whichever is larger, with no
 load on the outputs. At a 5 fF port load the models read early by up to 4.7 ps where
 the block's wire to a port is long (``l2_req_addr[14]``). A model holds only the
-latest clock-to-output arrival of an output, and the earliest is up to 328.5 ps
-earlier at the slow corner (223.3 ps at the fast one), so hold at the chip level
+latest clock-to-output arrival of an output, and the earliest is up to 329.2 ps
+earlier at the slow corner (223.8 ps at the fast one), so hold at the chip level
 cannot be judged on these models. The views were last built and checked from the
-final database of the clean-up stage (Clean-up stage on the tenth database), and
+final database of the slew stage (Slew stage on the clean-up stage's database), and
 none has been read back by a top level.
 
 Power
@@ -398,21 +398,19 @@ Known limits
 ============
 
 The block is not signed off. The whole sign-off run of the final database of the
-clean-up stage (RTL b685634 with the SDC of d46db98 and the flow of 3a98a09, the
-tenth routed database through the ECO and clean-up stages) passes every group but
-slack and electrical, which are open. Hold is met in every mode, the clocks group
-passes, and the skew is 60.8 ps within ``clk`` and at most 59.4 ps within each shift
-phase (run record "Clean-up stage on the tenth database"). The hand-off views are
-built from that database and pass ``make check-views`` and ``make handoff-sims``.
-Every open item of the sign-off stands below.
+slew stage (RTL b685634 with the SDC of d46db98 and the flow of 4420256, the tenth
+routed database through the ECO, clean-up and slew stages) passes every group but
+slack, which is open. Hold is met in every mode, the clocks and electrical groups
+pass (no pin over the slew limit, worst 251.6 ps at SS), and the skew is 61.0 ps
+within ``clk`` and at most 59.1 ps within each shift phase (run record "Slew stage
+on the clean-up stage's database"). The hand-off views are built from that
+database and pass ``make check-views`` and ``make handoff-sims``. Every open item
+of the sign-off stands below.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -31.5 ps at SS (76 and 48 endpoints, TNS -684 and
-                         -513 ps), worst from the L2 link's ``beat_read_q`` into bank 3's line
+slack                    func and bist setup -31.4 ps at SS (90 and 65 endpoints, TNS -977 and
+                         -833 ps), worst from the L2 link's ``beat_read_q`` into bank 3's line
                          buffer; hold met in every mode at every corner
-electrical               92 pins over the slew limit at SS, 82 at TT and 81 at FF, worst
-                         0.571 ns at SS on the SE pin of a clock gate clone in bank 1, on nets
-                         routed 1.7 to 3.7 times their span
 ======================== ===========================================================================

@@ -523,7 +523,9 @@ gate clones, the port buffers and the test control trees, the ``tclk`` buffer, t
 tree, the sub-tree and leaf balance and the macro clocks, and then repairs design
 rules, setup and hold. The global route stage balances first and then repairs in
 the same order; the ECO and clean-up stages make their port and clock edits and
-then repair. In shift each phase runs through its sub-tree with
+then repair. The slew stage after the clean-up stage leaves every clock net
+alone: it splits only the data nets that come near the slew limit, and repairs
+hold on its global routes only where they read a miss. In shift each phase runs through its sub-tree with
 the delay buffers that were balanced for ``clk``, so the phase offsets and the skew
 within each phase are measured in shift mode on that tree.
 

@@ -67,3 +67,5 @@ named by its title in the last column.
    "Tenth database, routed, ECO stage, final from the ECO stage", "d46db98, flow of a913a3c", "GDS (route clean; ECO route clean on its third attempt)", "-40.2 (sign-off)", "-1,799 (sign-off)", "+3.7 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,410", "Tenth routed database"
    "Tenth database, clean-up stage, first trial without the second repair", "d46db98, flow of 3038e8b", "global route (stopped in the detailed route)", "-17.3", "-156", "-56.4 (FF)", "0", "--", "--", "Clean-up stage on the tenth database"
    "Tenth database, clean-up stage, final from the clean-up stage", "d46db98, flow of 3a98a09", "GDS (route clean on its second attempt)", "-31.5 (sign-off)", "-684 (sign-off)", "+3.1 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,467", "Clean-up stage on the tenth database"
+   "Tenth database, slew stage, first trial with a clock net among the targets", "d46db98, flow before 4420256", "global route (stopped in the detailed route)", "-36.6", "-996", "-49.7 (FF)", "0", "--", "--", "Slew stage on the clean-up stage's database"
+   "Tenth database, slew stage, final from the slew stage", "d46db98, flow of 4420256", "GDS (route clean on its first attempt)", "-31.4 (sign-off)", "-977 (sign-off)", "+3.2 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,490", "Slew stage on the clean-up stage's database"
