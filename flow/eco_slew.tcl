@@ -3,16 +3,17 @@ source $::env(PROJECT_DIR)/flow/clock_procs.tcl
 set eco_files $::env(FLOW_DIR)/5_6_slew
 set eco_report slew
 
-# The slew stage works on the clean-up stage's routed database. Nets that
-# the router takes far round (three to seven times their pins' span, through
-# the congested middle of the core) get their slew from the wire, not the driver, and
-# repair_design, which sizes its buffering from a Steiner estimate, reads
-# them as short. This stage takes the nets whose extracted slew comes near
-# the limit, gives a weak driver a buffer of its own, and splits each net
-# with repair_design's wire length limit, so that a net routed three times
-# its Steiner length still stays under the limit. Clock cells whose loads
-# come near a limit are taken one size up. Every other net is held, so that
-# nothing else is rebuffered or routed again.
+# The slew stage works on the clean-up stage's routed database. On the
+# clean-up stage's extraction the 92 pins over the slew limit at SS lay on
+# 17 nets, each routed 3 to 7 times its pins' span (a net 66.8 by 4.3 um on
+# 223 um of wire, one of 32.5 by 55.4 um on 250 um) through the congested
+# middle of the core. repair_design sizes its buffering from a Steiner
+# estimate of the pins' span, which reads those nets as short, so it left
+# them as they were. This stage takes the nets whose extracted slew comes
+# near the limit, gives a weak driver a buffer of its own, and splits each
+# net with repair_design's wire length limit, so that a net routed three
+# times its Steiner length still stays under the limit. Every other net is
+# held, so that nothing else is rebuffered or routed again.
 
 # PARASITICS BEFORE
 set scratch ${eco_files}_input.odb
@@ -67,7 +68,9 @@ close $report
 if { $target_pins == 0 } {
   utl::error FLW 97 "$target_report lists no pin: the target search read nothing"
 }
-# Clock nets are not split here; their drivers are sized below.
+# Clock nets stay out: their edits belong to the clock stages, and a net
+# inside a register tree (13 loads, 103 ps at its driver) read over the
+# threshold at its buffers' inputs.
 set clock_drivers {}
 foreach inst [clock_cells] {
   dict set clock_drivers [$inst getName] 1
@@ -89,90 +92,6 @@ foreach name [dict keys $targets] {
 }
 set targets [dict keys $targets]
 puts "slew targets: $target_pins pins on [llength $targets] nets, $clock_targets clock nets left out"
-
-# CLOCK DRIVERS
-# The routes of the clock nets differ from one detailed route to the next,
-# so a clock net that meets its limits on the clean-up stage's extraction of
-# one build can miss them on another. Here a clock gate or clock buffer is
-# taken one size up if its flop and macro clock pins read over
-# clock_pin_target at SS (sign-off holds them to 60 ps at TT, which is about
-# 73 ps at SS), or its buffer and gate inputs over the signal target above
-# (240 ps at SS). The net itself is not buffered: a buffer that mends a
-# clock gate's slow net moves its flops' clock some 70 ps earlier, which
-# hold repair on the global routes would then have to make up.
-set clock_pin_target 62.0
-set clock_net_target [expr { $slew_limit * (1.0 - $target_margin) }]
-proc next_clock_size { master } {
-  set steps {BUF {2 4 3 4 4 6f 4f 6f 5 6f 6f 8 8 12 10 12 12 16f 12f 16f} ICG {1 2 2 3 3 4 4 5}}
-  if { ![regexp {^(BUF|ICG)x([0-9]+f?)_ASAP7_75t_(\w+)$} $master -> kind size vt] } {
-    return ""
-  }
-  set next [dict get $steps $kind]
-  if { ![dict exists $next $size] } {
-    return ""
-  }
-  set name ${kind}x[dict get $next $size]_ASAP7_75t_$vt
-  if { [[ord::get_db] findMaster $name] eq "NULL" } {
-    return ""
-  }
-  return $name
-}
-# The worst slew at SS at a clock net's flop and macro clock pins, and at
-# its buffer and gate inputs
-proc clock_load_slews { output } {
-  set worst_pin 0.0
-  set worst_input 0.0
-  foreach iterm [[$output getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set load_master [[$iterm getInst] getMaster]
-    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    if { ![string is double -strict $slew] } {
-      utl::error FLW 100 "no slew at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    if { [$load_master isBlock] || ([$load_master isSequential] && ![string match ICG* [$load_master getName]]) } {
-      set worst_pin [expr { max($worst_pin, $slew) }]
-    } else {
-      set worst_input [expr { max($worst_input, $slew) }]
-    }
-  }
-  return [list $worst_pin $worst_input]
-}
-set clock_drivers_seen {}
-foreach inst [clock_cells] {
-  dict set clock_drivers_seen [$inst getName] $inst
-}
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    dict set clock_drivers_seen [$inst getName] $inst
-  }
-}
-set clock_upsized {}
-set clock_at_largest 0
-dict for {name inst} $clock_drivers_seen {
-  set master [[$inst getMaster] getName]
-  if { ![regexp {^(BUF|ICG)} $master] } {
-    continue
-  }
-  set output [$inst findITerm [expr { [string match ICG* $master] ? "GCLK" : "Y" }]]
-  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
-    continue
-  }
-  lassign [clock_load_slews $output] worst_pin worst_input
-  if { $worst_pin <= $clock_pin_target && $worst_input <= $clock_net_target } {
-    continue
-  }
-  set larger_master [next_clock_size $master]
-  puts [format "clock driver %s %s: clock pins %.1f ps, cell inputs %.1f ps, %s" $name $master \
-    $worst_pin $worst_input [expr { $larger_master eq "" ? "at its largest size" : "to $larger_master" }]]
-  if { $larger_master eq "" } {
-    incr clock_at_largest
-    continue
-  }
-  lappend clock_upsized [list $inst $larger_master $output]
-}
-puts "clock drivers: [llength $clock_upsized] to be taken one size up, $clock_at_largest already at their largest size"
 
 # WEAK DRIVERS
 # A target net whose driver pin itself reads over weak_driver_slew drives
@@ -217,25 +136,6 @@ foreach name $targets {
   }
 }
 puts "weak drivers buffered: $driver_buffers"
-# The clock drivers are swapped after the weak drivers' buffers are in, as
-# the clean-up stage swaps its leaf drivers ahead of its repairs.
-foreach entry $clock_upsized {
-  lassign $entry inst larger_master
-  $inst swapMaster [[ord::get_db] findMaster $larger_master]
-}
-puts "clock drivers: [llength $clock_upsized] taken one size up"
-# SLEW_STOP=targets ends a run outside make here, with the lists and the
-# clock drivers' load slews on the unchanged wires printed and nothing
-# written.
-if { [info exists ::env(SLEW_STOP)] && $::env(SLEW_STOP) eq "targets" } {
-  foreach entry $clock_upsized {
-    lassign $entry inst larger_master output
-    puts [format "clock driver %s now %s: clock pins %.1f ps, cell inputs %.1f ps" [$inst getName] $larger_master \
-      {*}[clock_load_slews $output]]
-  }
-  puts "stopped after the targets (SLEW_STOP)"
-  exit 0
-}
 step_done targets
 
 # SPLIT
@@ -362,6 +262,5 @@ extract $::env(OUTPUT_DB) ${eco_files}_after.spef
 set after_figures [concat [figures after] [clock_summary after_]]
 step_done extract_after
 write_summary [concat [list "slew_target_pins $target_pins" "slew_target_nets [llength $targets]" \
-  "slew_driver_buffers $driver_buffers" "slew_clock_drivers_upsized [llength $clock_upsized]" \
-  "slew_clock_drivers_at_largest $clock_at_largest"] $after_figures]
+  "slew_driver_buffers $driver_buffers"] $after_figures]
 report_design_area
