@@ -69,3 +69,6 @@ named by its title in the last column.
    "Tenth database, clean-up stage, final from the clean-up stage", "d46db98, flow of 3a98a09", "GDS (route clean on its second attempt)", "-31.5 (sign-off)", "-684 (sign-off)", "+3.1 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,467", "Clean-up stage on the tenth database"
    "Tenth database, slew stage, first trial with a clock net among the targets", "d46db98, flow before 4420256", "global route (stopped in the detailed route)", "-36.6", "-996", "-49.7 (FF)", "0", "--", "--", "Slew stage on the clean-up stage's database"
    "Tenth database, slew stage, final from the slew stage", "d46db98, flow of 4420256", "GDS (route clean on its first attempt)", "-31.4 (sign-off)", "-977 (sign-off)", "+3.2 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,490", "Slew stage on the clean-up stage's database"
+   "Clean build from the checkout, tree and global route (global route twice)", "b685634, flow of 1bf4f1a", "global route", "-32.5", "-552", "-27.7 (FF)", "0", "--", "--", "Clean build from the checkout"
+   "Clean build, routed, ECO and clean-up stages", "b685634, flow of 1bf4f1a", "clean-up (route clean; ECO route clean on its second attempt)", "-42.5 (clean-up extraction)", "-317 (clean-up extraction)", "-1.4 (FF, clean-up extraction)", "0", "0 router", "--", "Clean build from the checkout"
+   "Clean build, slew stage with clock drivers sized (dropped)", "b685634, flow of 049b558", "slew stage", "-178.8 (slew extraction)", "-37,493 (slew extraction)", "-8.1 (FF, slew extraction)", "0", "0 router", "--", "Clean build from the checkout"

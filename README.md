@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The figures below are from one whole `make signoff` on the final database of the slew stage: RTL b685634, the SDC of d46db98 and the flow of 4420256, laid out from the ninth database's placement through the tree, global route, detailed route, ECO, clean-up, slew and final stages (run records Tenth routed database, Clean-up stage on the tenth database and Slew stage on the clean-up stage's database). `runs/signoff.csv` holds that run's figures. The verdict was SIGNOFF OPEN (not signed off) with slack the only open group. Hold is met in every mode at every corner (worst +3.2 ps). Setup at SS misses by 31.4 ps in func (90 endpoints, TNS -977 ps, worst from the L2 link's `beat_read_q` into bank 3's line buffer) and in bist (65 endpoints). No pin is over the slew limit (worst 251.6 ps at SS against 320). The own skew check passes within `clk` (61.0 ps) and within the four shift phases (54.9 to 59.1 ps). The hand-off views were built from this database, and `make check-views` (every model arc, the combinational arcs from `rst_n` and `trst_n` included) and `make handoff-sims` pass. Everything else passes: the clocks and electrical groups, the reset assertion bounds, placement, grid, macros, routing, power, IR drop, parasitics, DRC, LVS, the function and logic checks, and the other own checks. Each figure names its run record in `runs/`.
+The design is **not signed off**. `make signoff` on a clean checkout builds every stage from synthesis to GDS and runs the sign-off; built so (flow files as at 1bf4f1a, which this commit's equal), it fails four of sign-off's checks, which `signoff/pending` lists with their figures: slack (setup at SS -75.6 ps), clocks (clock pin slew up to 133.5 ps at TT against 60 ps, on 59 of 14,997 pins, and one port register 50.1 ps from the mean at SS against 46.85 ps), electrical (up to 346.2 ps of slew at SS against 320 ps, at the inputs of the leaf buffers below bank 0's request gates for phases 2 and 3) and record (the figures of `runs/signoff.csv` were not those of this build). The run record Clean build from the checkout holds this build's stage figures: its global route stage repeats, but not the recorded tenth database's, whose global route was a trial run outside `make`. The figures of the table below that name the run records Tenth routed database, Clean-up stage on the tenth database and Slew stage on the clean-up stage's database (RTL b685634, the SDC of d46db98, the flow of 4420256) come from that trial's database; `make` does not build it, so they are not the design's figures. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
