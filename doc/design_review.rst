@@ -575,7 +575,11 @@ the latest being the balance fix's database with the ECO and reroute stages
        with a 30 um wire length limit. With it, sign-off's electrical group passes:
        no pin is over the slew limit in any mode, the worst 251.6 ps at SS, and the
        clock pin slew item passes at 59.91 ps at TT (Slew stage on the clean-up
-       stage's database). Closed.
+       stage's database); that database's global route was a trial run outside
+       ``make``. On a clean build by ``make`` the electrical group fails on 8 leaf
+       buffer inputs below bank 0's request gates for phases 2 and 3 (354.9 ps at
+       SS), and the clock pin slew item on 61 pins at TT (80.4 ps) (Clean build
+       from the checkout). Open.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the

@@ -144,10 +144,11 @@ rail at 1.25 times its workload's power (2.4% at the workload), covers the path 
 those feed points to the cell pins. Drop in the package and bumps above the feed
 points belongs to the chip's share of the supply budget.
 
-Sign-off reads 1.62% on VDD and 1.54% on VSS at the workload on the final database
-of the slew stage, at 113.0 mW of workload power with the SRAM power estimated
-(Slew stage on the clean-up stage's database). The shift drop at 1.25 times is 0.61% on VDD
-and 0.63% on VSS there. The second routed database, with the grid before this one,
+Sign-off reads 1.62% on VDD and 1.59% on VSS at the workload on the final database
+of a clean build, at 114.3 mW of workload power with the SRAM power estimated
+(Clean build from the checkout). On the trial database of run record Slew stage on
+the clean-up stage's database it read 1.62% and 1.54%, and the shift drop at 1.25
+times was 0.61% on VDD and 0.63% on VSS. The second routed database, with the grid before this one,
 read 4.47% and 3.53%.
 
 Clocks
@@ -397,20 +398,27 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. The whole sign-off run of the final database of the
-slew stage (RTL b685634 with the SDC of d46db98 and the flow of 4420256, the tenth
-routed database through the ECO, clean-up and slew stages) passes every group but
-slack, which is open. Hold is met in every mode, the clocks and electrical groups
-pass (no pin over the slew limit, worst 251.6 ps at SS), and the skew is 61.0 ps
-within ``clk`` and at most 59.1 ps within each shift phase (run record "Slew stage
-on the clean-up stage's database"). The hand-off views are built from that
-database and pass ``make check-views`` and ``make handoff-sims``. Every open item
-of the sign-off stands below.
+The block is not signed off. The whole sign-off run of a clean build, every stage
+built by ``make`` (RTL b685634 with the SDC of d46db98, flow files as at 1bf4f1a; run
+record "Clean build from the checkout"), fails the slack, clocks and electrical
+checks and passes the rest. Hold is met in every mode (+7.0 ps). The flow's own
+extraction after the clean-up and slew stages reads 99 ps of skew within ``clk``.
+The earlier figures of the run record "Slew stage on the clean-up stage's database"
+(every group but slack passing, 61.0 ps of skew) came from a database whose global
+route stage was a trial run outside ``make``, which ``make`` does not build. The
+hand-off views were last built from that database and were not rebuilt from the
+clean build. Detailed routes differ from build to build, so a rebuild's figures move.
+Every open item of the sign-off stands below.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -31.4 ps at SS (90 and 65 endpoints, TNS -977 and
-                         -833 ps), worst from the L2 link's ``beat_read_q`` into bank 3's line
-                         buffer; hold met in every mode at every corner
+slack                    func and bist setup -64.9 ps at SS (214 and 144 endpoints, TNS -5.76 and
+                         -4.62 ns), worst from ``l2_rsp_valid`` through a hold buffer into an L2
+                         link beat gate's enable; hold met in every mode at every corner
+clocks                   clock pin slew up to 80.4 ps at TT against 60 ps (61 of 14,997 pins);
+                         port register ``g_port[1]`` ``rsp_wave[1]`` 54.9 ps from the mean at SS
+                         against 46.85 ps
+electrical               8 leaf buffer inputs below bank 0's request gates for phases 2 and 3
+                         over the 320 ps slew limit at SS (worst 354.9 ps), in every mode
 ======================== ===========================================================================

@@ -42,20 +42,31 @@ Stage times from ``logs/stage_times.txt``: global placement 271 s, detailed
 placement 135 s, tree 793 s, global route 666 s, detailed route 3,349 s (clean
 after six optimization passes), ECO 4,698 s (route clean on its second attempt,
 after DRT-1231 on ``g_port[5].u_port.u_input.q[14]``'s SI pin), clean-up
-2,372 s (route clean on its first attempt).
+2,372 s (route clean on its first attempt), slew 3,565 s (route clean on its
+second attempt, after DRT-1231 on ``g_bank[3].u_bank.u_data_register.q[34]``'s D
+pin), final 54 s.
 
 Each stage's own extraction at its end (the flow's SDC, SS for setup and slew):
 
-============================ ================== ==================
-Figure                       ECO stage          Clean-up stage
-============================ ================== ==================
-setup WNS / TNS, SS          -88.3 / -1,916 ps  -42.5 / -317 ps
-hold WNS, SS / FF            +6.5 / +3.4 ps     +10.2 / -1.4 ps
-slew pins, SS                76                 85
-skew within clk              98.7 ps            99.4 ps
-sub-tree skews               68.8 56.8 98.7     70.6 56.8 88.3
-                             74.9 ps            79.6 ps
-============================ ================== ==================
+============================ ================== ================== ==================
+Figure                       ECO stage          Clean-up stage     Slew stage
+============================ ================== ================== ==================
+setup WNS / TNS, SS          -88.3 / -1,916 ps  -42.5 / -317 ps    -64.8 / -5,749 ps
+hold WNS, SS / FF            +6.5 / +3.4 ps     +10.2 / -1.4 ps    +10.2 / +7.0 ps
+slew pins, SS                76                 85                 8
+skew within clk              98.7 ps            99.4 ps            99.2 ps
+sub-tree skews               68.8 56.8 98.7     70.6 56.8 88.3     70.7 56.8 88.2
+                             74.9 ps            79.6 ps            79.4 ps
+============================ ================== ================== ==================
+
+The slew stage took 493 pins on 68 nets as targets (two clock nets left out),
+buffered 17 weak drivers and split the rest. Its global routes read setup at
+-9.3 ps (TNS -144 ps) and hold at FF -1.4 ps, so hold was repaired there; it
+added 393 cells in all and 261 nets were routed again. On its extraction after
+the detailed route setup read -64.8 ps (TNS -5.75 ns): the worst path now runs
+from ``l2_rsp_valid`` through a hold buffer (HB4xp67, 130 ps at SS) into an L2
+link beat gate's enable. The 8 slew pins left are the leaf buffer inputs on the
+two clock nets named below.
 
 The recorded stages read -40.2, -31.5 and -31.4 ps of setup and 60.8 to 61.0 ps of
 skew after the clean-up stage. Here the clock arrivals of the ECO stage's
@@ -94,11 +105,49 @@ and stopped before it ended; none of its figures is used.
 Sign-off
 --------
 
-The slew and final stages of this build and its sign-off had not ended when this
-record was written. The figures that ``signoff/pending`` lists are those of
-``make signoff`` on another clean checkout of 1bf4f1a, whose flow files equal
-this build's: setup at SS -75.6 ps; clock pin slew up to 133.5 ps at TT (59 of
-14,997 pins over 60 ps); one port register 50.1 ps from the mean at SS; slew
-over 320 ps on 8 pins at SS, the worst 346.2 ps at the input of a leaf buffer
-below bank 0's phase 2 request gate. The two nets that this build's clean-up
-stage read over the limit are those leaf buffers' nets.
+One whole ``make signoff SIGNOFF_FLAGS=--record THREADS=14`` on this build's
+final database (``runs/signoff.csv``), with ``signoff/pending`` as committed in
+c64db26. The verdict was SIGNOFF FAIL::
+
+    OPEN  electrical   13 of 25 items passed
+      fail slew/func/SS: 8 pins over; worst clkbuf_leaf_1_g_bank[0].u_bank.u_c_request.
+        g_phase[2].u_gate.clk_regs/A 0.3549 ns (at most 0.32)   (the same in shift,
+        capture and bist; 6 pins at TT, 7 at FF)
+    OPEN  slack        94 of 96 items passed
+      fail setup/func/SS: -0.064851 ns, l2_rsp_valid to u_l2_link.g_beat[0].u_beat.
+        g_phase[3].u_gate.u_icg_clone7/ENA; 214 of 34162 endpoints miss, by 5.757 ns in all
+      fail setup/bist/SS: -0.064851 ns, 144 of 33902 endpoints miss, by 4.623 ns in all
+    OPEN  clocks       31 of 41 items passed
+      fail port_skew/func/SS/clk: 0.054887 ns (at most 0.04685),
+        g_port[1].u_xbar.rsp_wave[1]$_SDFFE_PN0P_/CLK at 0.4719, mean 0.417
+      fail slew/func/TT: 80.389 ps (at most 60), g_bank[2].u_bank.d_mask_q[3]$_SDFF_PN0_/CLK;
+        61 of 14997 pins over          (the same in shift, capture and bist;
+                                        port_skew 53.3 ps at TT, 52.0 ps at FF)
+    FAIL  record       0 of 1 items passed
+      fail pending/*: nothing fails under the pending row sastamala_ifu:record: remove the row
+
+With ``--record`` the record check writes the figures and compares none, so the row
+that the interim pending list held for it failed; it is removed. The other 25
+checks passed (DRC, LVS, routing with 0 opens of 80,066 signal nets, IR at 1.62%
+on VDD and 1.59% on VSS, power 114.3 mW at TT, gatesim, equivalence, the function
+checks with 4.0 hits per cycle, latency 7, 100% line and branch coverage and the
+mutants as before). Hold is met everywhere (+7.0 ps).
+
+Another clean checkout's ``make signoff`` of the same flow files read setup at
+-75.6 ps, clock pin slew up to 133.5 ps at TT on 59 pins, the port register 50.1
+ps from the mean at SS, and 8 slew pins at SS with 346.2 ps the worst, on the
+same leaf buffers. The two builds' detailed routes differ, so the figures of a
+rebuild move by some picoseconds to tens of picoseconds; the record check allows
+2% of the period (18.7 ps) on slack.
+
+The project's own checks that ``make signoff`` runs after the command
+(``scan-shift``, ``mbist-netlist``, ``reset-x``, ``check-skew``, ``check-shares``,
+``check-ir-shift``) had not ended on this build when this record was written, and
+the hand-off views were not rebuilt from it. The flow's own extraction after the
+slew stage reads 99.2 ps of skew within ``clk``, over the 80 ps target that
+``check-skew`` judges.
+
+.. image:: img/route_clean_build.png
+   :width: 600
+
+The picture is the final stage's routing picture (``reports/final_routing.png``).
