@@ -35,6 +35,253 @@ global_route -start_incremental
 detailed_placement
 step_done record
 
+# CLOCK BALANCE ON THE EXTRACTION
+# The global route stage balances the register groups on the global routes'
+# estimates, and the detailed routes do not keep them: on a clean build the
+# arrivals at the flops of clk spread over 99.8 ps on the detailed route's
+# extraction against 81.7 ps on the global routes. The late tail sat behind
+# delay buffers of the tree stage, all below one level-1 net of bank 0's
+# request gate for phase 2, whose 13 leaf buffers 25 to 115 um from their
+# driver read 90 to 117 ps of wire delay; the clean-up stage's early groups
+# each took one BUFx4 ahead of 24 to 29 flops, whose clock pins then read up
+# to 107 ps of slew at SS. This stage measures the routed tree on its own
+# extraction, which is the last one before sign-off, and
+# - takes a register group more than late_margin over the median off as
+#   many links of the delay chain above it as bring its mean nearest the
+#   median, by the links' own delays on the extraction;
+# - gives a group more than early_margin under the median one BUFx4 ahead of
+#   the clock gate, or ahead of the input of the leaf buffer that drives the
+#   group alone, so that the flops keep their driver and their slew;
+# - takes a leaf buffer whose flops' clock pins read over pin_slew_limit at
+#   SS two sizes up (sign-off holds them to 60 ps at TT, about 73 ps at SS).
+# A group is a clock gate with its flops, or the ungated flops of one leaf
+# net. Every decision is taken on the arrivals before any edit; the delay
+# buffers go in first, because insert_buffer stops with EST-0104 once pins
+# have been moved by hand.
+set late_margin 35.0
+set early_margin 30.0
+set pin_slew_limit 72.0
+set bigger {
+  BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc iterm_arrival { iterm } {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+proc is_delay_buffer { inst } {
+  expr { [regexp {^clock_(delay|balance|trim)_} [$inst getName]]
+         && [string match BUF* [[$inst getMaster] getName]] }
+}
+# A net that feeds three or more clock buffers is a tree net above the
+# leaves, which takes no flops or gates of its own.
+proc tree_level_net { net } {
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      incr buffers
+    }
+  }
+  expr { $buffers >= 3 }
+}
+
+array unset sub_tree_cache
+set groups {}
+set values {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match u_clock_root.* [$inst getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if { $net eq "NULL" || [sub_tree $net] < 0 } {
+    continue
+  }
+  set value [arrival $inst CLK]
+  lappend values $value
+  set driver [net_driver $net]
+  if { $driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+    dict lappend groups [list gate [[$driver getInst] getName]] $clock_pin $value
+  } else {
+    dict lappend groups [list leaf [$net getName]] $clock_pin $value
+  }
+}
+set median [lindex [lsort -real $values] [expr { [llength $values] / 2 }]]
+
+set bypasses {}
+set delays {}
+set slow_leaf_drivers {}
+dict for {key pairs} $groups {
+  lassign $key kind name
+  set flop_pins [dict keys $pairs]
+  set mean [expr { [tcl::mathop::+ {*}[dict values $pairs]] / [llength $flop_pins] }]
+  set net [[lindex $flop_pins 0] getNet]
+  set driver [net_driver $net]
+
+  # Clock pin slew
+  if { $kind eq "leaf" && $driver ne "NULL" && [dict exists $bigger [[[$driver getInst] getMaster] getName]] } {
+    foreach pin $flop_pins {
+      if { [get_property [get_pins [[$pin getInst] getName]/CLK] slew_max] > $pin_slew_limit } {
+        dict set slow_leaf_drivers [[$driver getInst] getName] 1
+        break
+      }
+    }
+  }
+
+  set pins [expr { $kind eq "gate" ? [list [[$block findInst $name] findITerm CLK]] : $flop_pins }]
+  set pins_net [[lindex $pins 0] getNet]
+  if { $mean - $median > $late_margin } {
+    # Late: the delay chain above the group, link by link
+    set best_error [expr { $mean - $median }]
+    set best NULL
+    set best_links 0
+    set gain 0.0
+    set links 0
+    set up $pins_net
+    while { $links < 4 } {
+      set link [net_driver $up]
+      if { $link eq "NULL" || ![is_delay_buffer [$link getInst]] } {
+        break
+      }
+      set input [[$link getInst] findITerm A]
+      set input_net [$input getNet]
+      if { [tree_level_net $input_net] } {
+        break
+      }
+      set gain [expr { $gain + [iterm_arrival $link] - [iterm_arrival $input] }]
+      incr links
+      set error [expr { abs($mean - $gain - $median) }]
+      if { $error < $best_error } {
+        set best_error $error
+        set best_offset [expr { $mean - $gain - $median }]
+        set best $input_net
+        set best_links $links
+      }
+      set up $input_net
+    }
+    if { $best ne "NULL" } {
+      lappend bypasses [list $pins $best]
+      puts [format "late group %s %s: %d flops at %+.1f ps from the median, off %d delay links onto %s (%+.1f ps expected)" \
+        $kind $name [llength $flop_pins] [expr { $mean - $median }] $best_links [$best getName] $best_offset]
+    } else {
+      puts [format "late group %s %s: %d flops at %+.1f ps from the median, no delay link above it" \
+        $kind $name [llength $flop_pins] [expr { $mean - $median }]]
+    }
+  } elseif { $median - $mean > $early_margin } {
+    # Early: one BUFx4 ahead of the gate, or of the leaf buffer that drives
+    # the group alone, or else of the flops of a small group
+    set load NULL
+    if { $kind eq "gate" } {
+      set load $pins
+    } elseif { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+               && [llength [$net getBTerms]] == 0 } {
+      set alone 1
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [lsearch -exact $flop_pins $iterm] < 0 } {
+          set alone 0
+        }
+      }
+      if { $alone } {
+        set load [list [[$driver getInst] findITerm A]]
+      }
+    }
+    if { $load eq "NULL" && [llength $flop_pins] <= 8 } {
+      set load $flop_pins
+    }
+    if { $load ne "NULL" } {
+      lappend delays $load
+      puts [format "early group %s %s: %d flops at %+.1f ps from the median, a BUFx4 ahead of %s" \
+        $kind $name [llength $flop_pins] [expr { $mean - $median }] \
+        [expr { [llength $load] == 1 ? "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]" : "its flops" }]]
+    } else {
+      puts [format "early group %s %s: %d flops at %+.1f ps from the median, left: its net has other loads" \
+        $kind $name [llength $flop_pins] [expr { $mean - $median }]]
+    }
+  }
+}
+
+set delayed 0
+foreach load $delays {
+  set sta_pins [lmap pin $load { get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sta_pins -location [pins_centre $load] \
+    -buffer_name clock_trim_slew_$delayed -net_name clock_trim_slew_net_$delayed
+  incr delayed
+}
+foreach bypass $bypasses {
+  lassign $bypass pins target
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $target
+  }
+}
+# Delay links left without a load are removed, from the bottom up.
+set removed_links 0
+while { 1 } {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if { ![is_delay_buffer $inst] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set loaded 0
+    if { $net ne "NULL" } {
+      set loaded [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loaded
+        }
+      }
+    }
+    if { $loaded == 0 } {
+      lappend unloaded $inst
+    }
+  }
+  if { [llength $unloaded] == 0 } {
+    break
+  }
+  foreach inst $unloaded {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
+    incr removed_links
+  }
+}
+set sized 0
+foreach name [dict keys $slow_leaf_drivers] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster [dict get $bigger $master]]
+  puts "leaf driver $name: $master to [dict get $bigger $master]"
+  incr sized
+}
+set clock_lines [list "clock_late_groups_bypassed [llength $bypasses]" "clock_delay_links_removed $removed_links" \
+  "clock_early_groups_delayed $delayed" "clock_leaf_drivers_sized $sized"]
+puts [join $clock_lines \n]
+
+# The port budgets count from the mean clock arrival, which the edits moved.
+utl::teeStringBegin
+read_sdc $::env(FLOW_SDC)
+set messages [utl::teeStringEnd]
+if { [regexp {\[(WARNING|ERROR)} $messages] } {
+  puts $messages
+  utl::error FLW 100 "reading $::env(FLOW_SDC) after the clock edits gave warnings or errors"
+}
+step_done clock_balance
+
 # TARGET NETS
 # Every pin whose slew at SS on the extraction is within target_margin of
 # the limit (the kit's 320 ps), with the test controls free so that the
