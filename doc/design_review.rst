@@ -542,10 +542,12 @@ the latest being the balance fix's database with the ECO and reroute stages
        ``make check-skew`` measures at SS only. The clean-up stage (3a98a09) then
        delays the register groups more than 30 ps under the median and removes clock
        buffers that drive nothing, on the ECO stage's extraction, and repairs hold
-       again on the global routes. On the tenth database with it, ``make
-       check-skew`` reads 60.8 ps within ``clk`` and 58.1, 59.4, 54.4 and 55.6 ps
-       within the shift phases, and hold is met in every mode at every corner
-       (Clean-up stage on the tenth database). Closed.
+       again on the global routes. The detailed routes do not keep the global route
+       stage's balance, so the slew stage (422bf41) balances the tree once more on
+       its own extraction. With it, on a build by ``make``, ``make check-skew`` reads
+       63.8 ps within ``clk`` and 58.3, 57.0, 63.3 and 63.5 ps within the shift
+       phases, and hold is met in every mode at every corner (Clock balance on the
+       slew stage's extraction). Closed.
    * - C19
      - The held set named the muxes and buffers, not the clock gates and clones,
        delay buffers, port buffer, ``tclk`` buffer, phase gates or lockup latches, and a
@@ -570,16 +572,14 @@ the latest being the balance fix's database with the ECO and reroute stages
        and 92 pins at SS, 82 at TT and 81 at FF are over the slew limit, the worst
        0.571 ns at SS on SE pins of bank 1's data register gates, on nets routed 1.7
        to 3.7 times their span (Clean-up stage on the tenth database). The slew
-       stage (4420256) then gives each non-clock net with a pin within 25% of the
-       limit on its extraction a strong driver where its own is weak and splits it
-       with a 30 um wire length limit. With it, sign-off's electrical group passes:
-       no pin is over the slew limit in any mode, the worst 251.6 ps at SS, and the
-       clock pin slew item passes at 59.91 ps at TT (Slew stage on the clean-up
-       stage's database); that database's global route was a trial run outside
-       ``make``. On a clean build by ``make`` the electrical group fails on 8 leaf
-       buffer inputs below bank 0's request gates for phases 2 and 3 (354.9 ps at
-       SS), and the clock pin slew item on 61 pins at TT (80.4 ps) (Clean build
-       from the checkout). Open.
+       stage (4420256) gives each non-clock net with a pin within 25% of the limit
+       on its extraction a strong driver where its own is weak and splits it with a
+       30 um wire length limit, and since 422bf41 it takes leaf buffers whose flops'
+       clock pins read over 72 ps at SS two sizes up. On a build by ``make`` with
+       it, the clock pin slew item passes at 57.9 ps at TT, and the electrical
+       group fails on 8 leaf buffer inputs on the two level-1 clock nets below bank
+       0's request gates for phases 2 and 3 (355.2 ps at SS), whose wiring the slew
+       stage leaves as it is (Clock balance on the slew stage's extraction). Open.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the
@@ -889,8 +889,8 @@ runs named below pass again on 929751c (Grant loop from registered requests).
      - Holds. On the balance fix's database with the ECO and reroute stages, hold
        in shift is met at SS, TT and FF, but ``make check-skew`` reads 91.3, 103.5,
        197.7 and 73.8 ps within the phases, against 80 ps (Reroute stage on the ECO
-       stage). On the tenth database with the clean-up stage the phases read 54.4
-       to 59.4 ps (Clean-up stage on the tenth database). Closed.
+       stage). With the slew stage's clock balance the phases read 57.0 to 63.5 ps
+       (Clock balance on the slew stage's extraction). Closed.
 
 Grant loop review
 -----------------

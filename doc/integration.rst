@@ -144,12 +144,11 @@ rail at 1.25 times its workload's power (2.4% at the workload), covers the path 
 those feed points to the cell pins. Drop in the package and bumps above the feed
 points belongs to the chip's share of the supply budget.
 
-Sign-off reads 1.62% on VDD and 1.59% on VSS at the workload on the final database
-of a clean build, at 114.3 mW of workload power with the SRAM power estimated
-(Clean build from the checkout). On the trial database of run record Slew stage on
-the clean-up stage's database it read 1.62% and 1.54%, and the shift drop at 1.25
-times was 0.61% on VDD and 0.63% on VSS. The second routed database, with the grid before this one,
-read 4.47% and 3.53%.
+Sign-off reads 1.62% on VDD and 1.59% on VSS at the workload on the final database,
+at 114.3 mW of workload power with the SRAM power estimated, and ``make
+check-ir-shift`` reads 0.60% on VDD and 0.62% on VSS in shift at 1.25 times (Clock
+balance on the slew stage's extraction). The second routed database, with the grid
+before this one, read 4.47% and 3.53%.
 
 Clocks
 ======
@@ -166,8 +165,8 @@ Clocks
    * - ``clk``, func and bist
      - 0.937 ns
      - 28 ps setup, 8 ps hold
-     - 420.9 to 481.9 ps at SS (mean 451.1 ps), skew 61.0 ps
-     - Slew stage on the clean-up stage's database
+     - 416.7 to 480.6 ps at SS (mean 446.9 ps), skew 63.8 ps
+     - Clock balance on the slew stage's extraction
    * - ``clk``, func and bist
      - 0.937 ns
      - as above
@@ -191,8 +190,8 @@ Clocks
    * - ``tclk``
      - 2.5 ns
      - as above
-     - 43.3 ps at the phase counter, through one clock buffer
-     - Slew stage on the clean-up stage's database
+     - 43.3 ps at the phase counter at SS, through one clock buffer
+     - Clock balance on the slew stage's extraction
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns, 1.25 ns pulses
      - as above
@@ -201,8 +200,8 @@ Clocks
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns
      - as above
-     - skew 54.9 to 59.1 ps within a phase
-     - Slew stage on the clean-up stage's database
+     - skew 57.0 to 63.5 ps within a phase
+     - Clock balance on the slew stage's extraction
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns
      - as above
@@ -222,7 +221,7 @@ their rising edges are 2,500 ps apart by design.
 =============================== ======================= ================================
 Phase offsets at the flops      Measured (ps)           Run
 =============================== ======================= ================================
-each phase to the next          2,483.7 to 2,524.5      Slew stage on the clean-up stage's database
+each phase to the next          2,473.6 to 2,520.5      Clock balance on the slew stage's extraction
 each phase to the next          2,402.0 to 2,567.8      Bundled grid and the ECO stage
 each phase to the next          2,450.2 to 2,558.3      First sign-off run
 =============================== ======================= ================================
@@ -369,26 +368,25 @@ arcs are how a chip-level timer sees the reset assertion through the block, so t
 are part of the models. ``make check-views`` holds every setup, hold,
 clock-to-output and combinational arc of each model to flat timing of the netlist
 with the SPEF at the same corner, within 1% or 2 ps, whichever is larger, with no
-load on the outputs. At a 5 fF port load the models read early by up to 4.7 ps where
-the block's wire to a port is long (``l2_req_addr[14]``). A model holds only the
-latest clock-to-output arrival of an output, and the earliest is up to 329.2 ps
-earlier at the slow corner (223.8 ps at the fast one), so hold at the chip level
-cannot be judged on these models. The views were last built and checked from the
-final database of the slew stage (Slew stage on the clean-up stage's database), and
-none has been read back by a top level.
+load on the outputs. At a 5 fF port load the models read early by up to 4.4 ps where
+the block's wire to a port is long (``l2_req_addr[14]`` at the fast corner). A model
+holds only the latest clock-to-output arrival of an output, and the earliest is up to
+336.2 ps earlier at the slow corner (239.6 ps at the fast one), so hold at the chip
+level cannot be judged on these models. The views were built and checked from the final
+database of run record "Clock balance on the slew stage's extraction", and none has
+been read back by a top level.
 
 Power
 =====
 
-============================================= ============== ============================
+============================================= ============== ============================================
 Mode                                          Power          Run
-============================================= ============== ============================
-func, the testbench's all-CU hit-and-fill     114.1 mW       First sign-off run
-workload
+============================================= ============== ============================================
+func, the bench's all-CU hit-and-fill load    114.3 mW       Clock balance on the slew stage's extraction
 shift                                         not measured   --
 capture                                       not measured   --
 bist                                          not measured   --
-============================================= ============== ============================
+============================================= ============== ============================================
 
 The macros' part of the workload figure rests on the estimated SRAM power (3.0 mW
 per ``fakeram_256x128`` and 1.2 mW per ``fakeregfile_64x64`` at full rate, 0.1 mW in
@@ -398,27 +396,20 @@ window, and its drop is given under Power grid and bumps.
 Known limits
 ============
 
-The block is not signed off. The whole sign-off run of a clean build, every stage
-built by ``make`` (RTL b685634 with the SDC of d46db98, flow files as at 1bf4f1a; run
-record "Clean build from the checkout"), fails the slack, clocks and electrical
-checks and passes the rest. Hold is met in every mode (+7.0 ps). The flow's own
-extraction after the clean-up and slew stages reads 99 ps of skew within ``clk``.
-The earlier figures of the run record "Slew stage on the clean-up stage's database"
-(every group but slack passing, 61.0 ps of skew) came from a database whose global
-route stage was a trial run outside ``make``, which ``make`` does not build. The
-hand-off views were last built from that database and were not rebuilt from the
-clean build. Detailed routes differ from build to build, so a rebuild's figures move.
-Every open item of the sign-off stands below.
+The block is not signed off. The whole sign-off run, every stage built by ``make``
+(RTL b685634 with the SDC of d46db98, flow files as at 422bf41; run record "Clock
+balance on the slew stage's extraction"), fails the slack and electrical checks and
+passes the rest, the clocks group included, and the project's own checks that it
+runs all pass (63.8 ps of skew within ``clk``). Hold is met in every mode (+6.7 ps).
+Detailed routes differ from build to build, so a rebuild's figures move. Every open
+item of the sign-off stands below.
 
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -64.9 ps at SS (214 and 144 endpoints, TNS -5.76 and
-                         -4.62 ns), worst from ``l2_rsp_valid`` through a hold buffer into an L2
-                         link beat gate's enable; hold met in every mode at every corner
-clocks                   clock pin slew up to 80.4 ps at TT against 60 ps (61 of 14,997 pins);
-                         port register ``g_port[1]`` ``rsp_wave[1]`` 54.9 ps from the mean at SS
-                         against 46.85 ps
+slack                    func and bist setup -63.1 ps at SS (115 and 108 endpoints, TNS -3.04 ns in
+                         each), worst from ``l2_rsp_valid`` through a hold buffer into an L2 link
+                         beat gate's enable; hold met in every mode at every corner
 electrical               8 leaf buffer inputs below bank 0's request gates for phases 2 and 3
-                         over the 320 ps slew limit at SS (worst 354.9 ps), in every mode
+                         over the 320 ps slew limit at SS (worst 355.2 ps), in every mode
 ======================== ===========================================================================

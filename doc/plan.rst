@@ -500,6 +500,15 @@ from the sub-tree roots"), and later flops can only move to earlier tree nets.
   balance left driving nothing are removed, so that their tree nets are routed
   again without them. Hold is then repaired on the extraction and again on the
   global routes (Clean-up stage on the tenth database).
+- The slew stage after it balances the tree once more on its own extraction,
+  the last one before sign-off, since the detailed routes do not keep the global
+  route stage's balance (81.7 ps on the global routes and 99.8 ps on the detailed
+  route's extraction of a clean build). A register group more than 35 ps over the
+  median leaves as many links of the delay chain above it as bring it nearest the
+  median, by the links' delays on the extraction; a group more than 30 ps under
+  it gets one ``BUFx4`` ahead of its clock gate, or of the leaf buffer that drives
+  it alone; and a leaf buffer whose flops' clock pins read over 72 ps at SS is
+  taken two sizes up (Clock balance on the slew stage's extraction).
 - The tree muxes, every buffer and inverter of the trees below them (delay and
   balance buffers included) and the ``tclk`` buffer are held still while data
   paths are repaired. The clock gates and their clones are left free so that
@@ -523,9 +532,10 @@ gate clones, the port buffers and the test control trees, the ``tclk`` buffer, t
 tree, the sub-tree and leaf balance and the macro clocks, and then repairs design
 rules, setup and hold. The global route stage balances first and then repairs in
 the same order; the ECO and clean-up stages make their port and clock edits and
-then repair. The slew stage after the clean-up stage leaves every clock net
-alone: it splits only the data nets that come near the slew limit, and repairs
-hold on its global routes only where they read a miss. In shift each phase runs through its sub-tree with
+then repair. The slew stage after the clean-up stage makes its clock balance
+first and leaves the clock nets' wiring alone: it splits only the data nets that
+come near the slew limit, and repairs hold on its global routes only where they
+read a miss. In shift each phase runs through its sub-tree with
 the delay buffers that were balanced for ``clk``, so the phase offsets and the skew
 within each phase are measured in shift mode on that tree.
 

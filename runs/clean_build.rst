@@ -142,10 +142,12 @@ rebuild move by some picoseconds to tens of picoseconds; the record check allows
 
 The project's own checks that ``make signoff`` runs after the command
 (``scan-shift``, ``mbist-netlist``, ``reset-x``, ``check-skew``, ``check-shares``,
-``check-ir-shift``) had not ended on this build when this record was written, and
-the hand-off views were not rebuilt from it. The flow's own extraction after the
-slew stage reads 99.2 ps of skew within ``clk``, over the 80 ps target that
-``check-skew`` judges.
+``check-ir-shift``) had not ended when the session that ran it stopped. They were
+run to their end on this build's final database afterwards, with the sign-off run's
+parasitics (run record "Clock balance on the slew stage's extraction", section The
+flow as it stood): ``check-skew`` failed at 99.2 ps within ``clk`` and 88.2 ps
+within ``tclk_ph2``, and the others passed. The hand-off views were not rebuilt
+from this build.
 
 .. image:: img/route_clean_build.png
    :width: 600
