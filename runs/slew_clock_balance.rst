@@ -13,7 +13,7 @@ The flow as it stood
 --------------------
 
 ``make check-skew`` on the clean build's final database, with sign-off's SS
-parasitics from its whole sign-off run (session of this run, before the change)::
+parasitics from its whole sign-off run, run before the change::
 
     FAIL skew clk: 99.2 ps over 14990 flops (arrivals 405.8 to 505.0, mean 447.3), limit under 80 ps
     PASS skew tclk_ph0: 70.7 ps over 3897 flops
@@ -60,8 +60,10 @@ and 126 and 168 um in y. On the ECO stage's extraction the driver's output is at
 254.9 ps and those loads' inputs at 343.9 to 372.1 ps, 89 to 117 ps of wire. The
 electrical group's 8 pins are inputs on this net and on its twin below the phase 3
 gate (``clknet_1_1_0``). The ninth group is a clock gate of bank 1's delivery unit
-behind a delay buffer on a leaf of bank 0's request gate for phase 3. The delay
-links read 36.5 to 52.0 ps each on the ECO and clean-up stages' extractions::
+behind a delay buffer on a leaf of bank 0's request gate for phase 3. The single
+links and the lower links of the chain of two read 36.5 to 52.0 ps each on the ECO
+and clean-up stages' extractions, and the links of the chain of four 25.4 to 64.4
+ps::
 
     group (flops)                                 from the median   delay link above
     clock_delay_net_1_107323178 (16)              +57.0 ps          BUFx4
