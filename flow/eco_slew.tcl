@@ -481,13 +481,13 @@ if { min($hold_slow, $hold_fast) < $hold_floor } {
   freeze_clock_cells 1
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
   unset_case_analysis [get_ports scan_en]
-  # The setup margin covers a hold buffer's delay at SS: the repair weighed
-  # each buffer's delay at FF against the setup slack, and on a clean build it
-  # put an HB4xp67 ahead of four of l2_rsp_valid's loads (60.4 ps at FF, 129.7
-  # ps at SS), which took setup on the global routes from -9.3 to -57.0 ps and
-  # left 83 beat gate enables failing at sign-off. With a margin of 80 ps a dry
-  # run of this step on the same database added 91 hold buffers, hold at FF
-  # read +3.4 ps and setup stayed at -9.3 ps on the global routes.
+  # The setup margin covers a hold buffer's delay at SS. With 10 ps, on a
+  # clean build, the repair put an HB4xp67 (60.4 ps at FF, 129.7 ps at SS)
+  # ahead of four of l2_rsp_valid's loads; the beat gate enables behind it
+  # fell from about +67 to -57.0 ps of setup on the global routes, and 83 of
+  # them failed at sign-off. With 80 ps a dry run of this step on the same
+  # database added 91 hold buffers, hold at FF read +3.4 ps and setup stayed
+  # at -9.3 ps on the global routes.
   repair_timing -hold -hold_margin 10 -setup_margin 80 -max_buffer_percent 5
   set_case_analysis 0 [get_ports scan_en]
   foreach pattern $::flow(DONT_USE_CELLS) {
