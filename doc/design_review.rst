@@ -547,7 +547,7 @@ the latest being the balance fix's database with the ECO and reroute stages
        its own extraction. With it, on a build by ``make``, ``make check-skew`` reads
        63.8 ps within ``clk`` and 58.3, 57.0, 63.3 and 63.5 ps within the shift
        phases, and hold is met in every mode at every corner (Clock balance on the
-       slew stage's extraction). Closed.
+       slew stage's extraction, second run). Closed.
    * - C19
      - The held set named the muxes and buffers, not the clock gates and clones,
        delay buffers, port buffer, ``tclk`` buffer, phase gates or lockup latches, and a
@@ -578,8 +578,8 @@ the latest being the balance fix's database with the ECO and reroute stages
        clock pins read over 72 ps at SS two sizes up. On a build by ``make`` with
        it, the clock pin slew item passes at 57.9 ps at TT, and the electrical
        group fails on 8 leaf buffer inputs on the two level-1 clock nets below bank
-       0's request gates for phases 2 and 3 (355.2 ps at SS), whose wiring the slew
-       stage leaves as it is (Clock balance on the slew stage's extraction). Open.
+       0's request gates for phases 2 and 3 (355.3 ps at SS), whose wiring the slew
+       stage leaves as it is (Clock balance on the slew stage's extraction, second run). Open.
    * - C20
      - Delay buffers that bring near flops up by as much as about 285 ps switch on
        every cycle, and in each phase's window in shift, mostly near the root at the
@@ -890,7 +890,7 @@ runs named below pass again on 929751c (Grant loop from registered requests).
        in shift is met at SS, TT and FF, but ``make check-skew`` reads 91.3, 103.5,
        197.7 and 73.8 ps within the phases, against 80 ps (Reroute stage on the ECO
        stage). With the slew stage's clock balance the phases read 57.0 to 63.5 ps
-       (Clock balance on the slew stage's extraction). Closed.
+       (Clock balance on the slew stage's extraction, second run). Closed.
 
 Grant loop review
 -----------------

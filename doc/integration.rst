@@ -147,7 +147,7 @@ points belongs to the chip's share of the supply budget.
 Sign-off reads 1.62% on VDD and 1.59% on VSS at the workload on the final database,
 at 114.3 mW of workload power with the SRAM power estimated, and ``make
 check-ir-shift`` reads 0.60% on VDD and 0.62% on VSS in shift at 1.25 times (Clock
-balance on the slew stage's extraction). The second routed database, with the grid
+balance on the slew stage's extraction, second run). The second routed database, with the grid
 before this one, read 4.47% and 3.53%.
 
 Clocks
@@ -166,7 +166,7 @@ Clocks
      - 0.937 ns
      - 28 ps setup, 8 ps hold
      - 416.7 to 480.6 ps at SS (mean 446.9 ps), skew 63.8 ps
-     - Clock balance on the slew stage's extraction
+     - Clock balance on the slew stage's extraction, second run
    * - ``clk``, func and bist
      - 0.937 ns
      - as above
@@ -191,7 +191,7 @@ Clocks
      - 2.5 ns
      - as above
      - 43.3 ps at the phase counter at SS, through one clock buffer
-     - Clock balance on the slew stage's extraction
+     - Clock balance on the slew stage's extraction, second run
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns, 1.25 ns pulses
      - as above
@@ -201,7 +201,7 @@ Clocks
      - 10 ns
      - as above
      - skew 57.0 to 63.5 ps within a phase
-     - Clock balance on the slew stage's extraction
+     - Clock balance on the slew stage's extraction, second run
    * - ``tclk_ph0`` to ``tclk_ph3``, shift
      - 10 ns
      - as above
@@ -221,7 +221,7 @@ their rising edges are 2,500 ps apart by design.
 =============================== ======================= ================================
 Phase offsets at the flops      Measured (ps)           Run
 =============================== ======================= ================================
-each phase to the next          2,473.6 to 2,520.5      Clock balance on the slew stage's extraction
+each phase to the next          2,473.6 to 2,520.5      Clock balance on the slew stage's extraction, second run
 each phase to the next          2,402.0 to 2,567.8      Bundled grid and the ECO stage
 each phase to the next          2,450.2 to 2,558.3      First sign-off run
 =============================== ======================= ================================
@@ -371,9 +371,9 @@ with the SPEF at the same corner, within 1% or 2 ps, whichever is larger, with n
 load on the outputs. At a 5 fF port load the models read early by up to 4.4 ps where
 the block's wire to a port is long (``l2_req_addr[14]`` at the fast corner). A model
 holds only the latest clock-to-output arrival of an output, and the earliest is up to
-336.2 ps earlier at the slow corner (239.6 ps at the fast one), so hold at the chip
+336.1 ps earlier at the slow corner (239.6 ps at the fast one), so hold at the chip
 level cannot be judged on these models. The views were built and checked from the final
-database of run record "Clock balance on the slew stage's extraction", and none has
+database of the second run of run record "Clock balance on the slew stage's extraction", and none has
 been read back by a top level.
 
 Power
@@ -382,7 +382,7 @@ Power
 ============================================= ============== ============================================
 Mode                                          Power          Run
 ============================================= ============== ============================================
-func, the bench's all-CU hit-and-fill load    114.3 mW       Clock balance on the slew stage's extraction
+func, the bench's all-CU hit-and-fill load    114.3 mW       Clock balance on the slew stage's extraction, second run
 shift                                         not measured   --
 capture                                       not measured   --
 bist                                          not measured   --
@@ -397,8 +397,8 @@ Known limits
 ============
 
 The block is not signed off. The whole sign-off run, every stage built by ``make``
-(RTL b685634 with the SDC of d46db98, flow files as at 422bf41; run record "Clock
-balance on the slew stage's extraction"), fails the slack and electrical checks and
+(RTL b685634 with the SDC of d46db98, the flow of 9a95a2e; run record "Clock
+balance on the slew stage's extraction", second run), fails the slack and electrical checks and
 passes the rest, the clocks group included, and the project's own checks that it
 runs all pass (63.8 ps of skew within ``clk``). Hold is met in every mode (+6.7 ps).
 Detailed routes differ from build to build, so a rebuild's figures move. Every open
@@ -407,9 +407,9 @@ item of the sign-off stands below.
 ======================== ===========================================================================
 Open item                Figure
 ======================== ===========================================================================
-slack                    func and bist setup -63.1 ps at SS (115 and 108 endpoints, TNS -3.04 ns in
-                         each), worst from ``l2_rsp_valid`` through a hold buffer into an L2 link
-                         beat gate's enable; hold met in every mode at every corner
+slack                    func and bist setup -10.8 ps at SS (32 and 25 endpoints, TNS -157.8 and
+                         -152.8 ps), worst from the L2 link's beat read register to bank 3's miss
+                         table buffers; hold met in every mode at every corner
 electrical               8 leaf buffer inputs below bank 0's request gates for phases 2 and 3
-                         over the 320 ps slew limit at SS (worst 355.2 ps), in every mode
+                         over the 320 ps slew limit at SS (worst 355.3 ps), in every mode
 ======================== ===========================================================================

@@ -535,7 +535,9 @@ the same order; the ECO and clean-up stages make their port and clock edits and
 then repair. The slew stage after the clean-up stage makes its clock balance
 first and leaves the clock nets' wiring alone: it splits only the data nets that
 come near the slew limit, and repairs hold on its global routes only where they
-read a miss. In shift each phase runs through its sub-tree with
+read a miss, keeping 80 ps of setup margin there: with 10 ps a hold buffer of
+60.4 ps at FF and 129.7 ps at SS went onto a port path and cost it 124 ps of setup
+(Clock balance on the slew stage's extraction). In shift each phase runs through its sub-tree with
 the delay buffers that were balanced for ``clk``, so the phase offsets and the skew
 within each phase are measured in shift mode on that tree.
 

@@ -73,4 +73,5 @@ named by its title in the last column.
    "Clean build, routed, ECO and clean-up stages", "b685634, flow of 1bf4f1a", "clean-up (route clean; ECO route clean on its second attempt)", "-42.5 (clean-up extraction)", "-317 (clean-up extraction)", "-1.4 (FF, clean-up extraction)", "0", "0 router", "--", "Clean build from the checkout"
    "Clean build, slew stage with clock drivers sized (dropped)", "b685634, flow of 049b558", "slew stage", "-178.8 (slew extraction)", "-37,493 (slew extraction)", "-8.1 (FF, slew extraction)", "0", "0 router", "--", "Clean build from the checkout"
    "Clean build, slew and final stages", "b685634, flow of 1bf4f1a (equal to 4cd8adf)", "GDS (slew route clean on its second attempt)", "-64.9 (sign-off)", "-5,757 (sign-off)", "+7.0 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,528", "Clean build from the checkout"
-   "Clean build, slew stage with the clock balance on its extraction, final", "b685634, flow of 422bf41", "GDS (slew route clean on its first attempt)", "-63.1 (sign-off)", "-3,042 (sign-off)", "+6.7 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,527", "Clock balance on the slew stage's extraction"
+   "Clean build, slew stage with the clock balance on its extraction, final (first run)", "b685634, flow of 422bf41", "GDS (slew route clean on its first attempt)", "-63.1 (sign-off)", "-3,042 (sign-off)", "+6.7 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,527", "Clock balance on the slew stage's extraction"
+   "Clean build, slew stage with the clock balance and 80 ps of setup margin in its hold repair, final (second run)", "b685634, flow of 9a95a2e", "GDS (slew route clean on its first attempt)", "-10.8 (sign-off)", "-158 (sign-off)", "+6.7 (sign-off, every mode)", "0", "0 router, DRC pass, LVS pass", "12,528", "Clock balance on the slew stage's extraction"

@@ -2,12 +2,15 @@ Clock balance on the slew stage's extraction
 ============================================
 
 On the clean build of run record "Clean build from the checkout" the project's
-``make check-skew`` failed and sign-off's clocks group failed. This run traces the
-skew and the clock pin slew to their cause on that build's databases, adds a clock
-balance on the extraction to the slew stage (422bf41), and runs the slew and final
-stages again by ``make`` on the same build's clean-up database. Every earlier stage
-is the clean build's, built by ``make`` with flow files equal to 1bf4f1a's, which the
-later commits do not change.
+``make check-skew`` failed and sign-off's clocks group failed. This record traces
+the skew and the clock pin slew to their cause on that build's databases, adds a
+clock balance on the extraction to the slew stage (422bf41) and runs the slew and
+final stages again by ``make`` on the same build's clean-up database (first run).
+It then traces the setup that the first run's sign-off lists to the slew stage's
+hold repair, gives that repair a setup margin (9a95a2e) and runs the two stages
+once more (second run). Every earlier stage is the clean build's, built by
+``make`` with flow files equal to 1bf4f1a's; the later commits change only the
+slew stage's script. Each run ended in a whole ``make signoff`` with the own checks.
 
 The flow as it stood
 --------------------
@@ -113,17 +116,17 @@ Every decision is taken on the arrivals before any edit, and the port budgets'
 SDC is read again after the edits. The stage's hold repair on the global routes
 follows as before.
 
-Slew and final stages
----------------------
+First run: slew and final stages
+--------------------------------
 
-``make final`` ran the slew stage in 2,411 s (route clean on its first attempt)
+With the flow of 422bf41, ``make final`` ran the slew stage in 2,411 s (route clean on its first attempt)
 and the final stage in 48 s. Its log lists 9 late groups taken off 10 delay links
 (one group off two), 9 early clock gates delayed, and three of the clean-up
 stage's buffers taken from ``BUFx4`` to ``BUFx8``. The expected offsets after the
 moves were -9.0 to +13.3 ps from the median.
 
 =============================== ================== ==================
-Figure (the stage's extraction) Before the change  This run
+Figure (the stage's extraction) Before the change  First run
 =============================== ================== ==================
 skew within ``clk``             99.2 ps            63.8 ps
 arrival range                   405.8 to 505.0 ps  416.7 to 480.6 ps
@@ -142,31 +145,11 @@ setup at -57.0 ps and hold at +3.4 ps. The 8 slew pins are the leaf buffer input
 on ``clknet_1_0_0`` and ``clknet_1_1_0`` of bank 0's request gates for phases 2 and
 3, which the stage leaves as they are.
 
-Hand-off
---------
+First run: sign-off
+-------------------
 
-``make handoff`` built the views from this run's final database in 558 s. ``make
-check-views`` passed: LEF, DEF and GDS agree on size and on all 2,854 pins, the
-netlist's ports match the LEF, the 32 chains trace through 14,988 scan flops, and
-every setup, hold, clock-to-output and combinational arc of both models (7,044 at
-each corner, 38 of them from ``rst_n`` and ``trst_n``) lies within 2 ps or 1% of
-flat timing; the largest difference was 0.00 ps. At a 5 fF port load the models
-read early by up to 3.40 ps at the slow corner and 4.39 ps at the fast one
-(``l2_req_addr[14]``), and the earliest clock-to-output arrival is up to 336.2 and
-239.6 ps before the latest, which the models give. ``make handoff-sims`` passed on
-the hand-off netlist and chain order (32 of 32 chains, MBIST on 12 macros, no
-control output unknown after either reset).
-
-.. image:: img/route_slew_balance.png
-   :width: 600
-
-The picture is the final stage's routing picture (``reports/final_routing.png``).
-
-Sign-off
---------
-
-One whole ``make signoff SIGNOFF_FLAGS=--record THREADS=14`` on this build
-(``runs/signoff.csv``), with ``signoff/pending`` as committed in ead91ce (the
+One whole ``make signoff SIGNOFF_FLAGS=--record THREADS=14`` on the first run's
+database, with ``signoff/pending`` as committed in ead91ce (the
 clocks row taken out, since the stage's extraction read no clock pin over 70.3 ps
 at SS and every port register within 10 ps of the mean). The command and the own
 checks after it ran to their end, and ``make signoff`` ended with status 0. The
@@ -218,5 +201,114 @@ routes inserted it: it is not in the clean-up stage's database, and the stage's
 global routes read setup at -9.3 ps before that repair (73 hold buffers at a 10 ps
 hold margin) and at -57.0 ps after it. The next classes are
 ``cu4_rsp_credit`` into port 4's bank request register (4 endpoints, -45.5 ps) and
-the L2 link's beat read register into the miss tables' buffers (12, -11.1 ps). No
-setup repair was tried in this run.
+the L2 link's beat read register into the miss tables' buffers (12, -11.1 ps).
+
+``make handoff`` built the views from this database in 558 s, and ``make
+check-views`` and ``make handoff-sims`` passed on them; the second run's views
+replaced them.
+
+
+Hold repair's setup margin
+--------------------------
+
+The slew stage's hold repair on its global routes ran with 10 ps of hold margin
+and 10 ps of setup margin, and only because the global routes read a hold miss
+(-1.4 ps at FF, the clean-up stage's figure). It added 73 hold buffers. One of
+them, ``hold31729``, went ahead of four of ``l2_rsp_valid``'s loads. Setup at the
+beat gate enables behind it read -57.0 ps on the global routes after the repair,
+with 124.1 ps of that buffer in the path, so about +67 ps before it; the buffer is
+60.4 ps at FF and 129.7 ps at SS on sign-off's parasitics.
+The 10 ps margin did not keep the repair from spending more setup slack than the
+path had at SS. 9a95a2e sets the setup margin of that repair to 80 ps, which covers
+the buffer's difference between the corners with the old margin on top.
+
+Before the change, the stage up to its hold step ran once outside ``make`` as a
+dry run, with 80 ps, on the same clean-up database at the same ten threads and
+into a folder of its own (its database was not kept): it added 91 hold buffers, and
+its global routes read hold at FF +3.4 ps and setup -9.3 ps (TNS -136.6 ps) after
+the repair, against -57.0 ps with 10 ps.
+
+Second run: slew and final stages
+---------------------------------
+
+With the flow of 9a95a2e, ``make final`` ran the slew stage again on the same
+clean-up database in 2,647 s (route clean on its first attempt) and the final stage
+in 53 s. The clock balance made the same edits as in the first run, and the hold
+repair added 91 hold buffers (401 cells in all).
+
+=============================== ================== ==================
+Figure (the stage's extraction) First run          Second run
+=============================== ================== ==================
+skew within ``clk``             63.8 ps            63.8 ps
+sub-tree skews                  58.3 57.0 63.3     58.3 57.0 63.3
+                                63.5 ps            63.5 ps
+setup WNS / TNS, SS             -63.3 / -3,063 ps  -10.8 / -158 ps
+hold WNS, FF                    +6.7 ps            +6.7 ps
+slew pins, SS                   8                  8
+=============================== ================== ==================
+
+Second run: sign-off
+--------------------
+
+One whole ``make signoff SIGNOFF_FLAGS=--record THREADS=14`` on the second run's
+database (``runs/signoff.csv``), with ``signoff/pending`` as committed in bcfecb9
+(rows for slack and electrical, with the first run's figures). The command and the own checks after it ran to their end, and ``make signoff``
+ended with status 0. The verdict was SIGNOFF OPEN::
+
+    SIGNOFF OPEN sastamala_ifu (not signed off): 26 passed; open: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN  electrical   13 of 25 items passed
+      fail slew/func/SS: 8 pins over; worst clkbuf_leaf_1_g_bank[0].u_bank.u_c_request.
+        g_phase[2].u_gate.clk_regs/A 0.3553 ns (at most 0.32)  (the same in shift,
+        capture and bist; 6 pins at TT, 7 at FF)
+    OPEN  slack        94 of 96 items passed
+      fail setup/func/SS: -0.010779 ns, u_l2_link.beat_read_q[0]$_SDFF_PN0_/QN to
+        g_bank[3].u_miss.g_entry[1].g_half[1].u_buffer.q[168]$_DFF_P_/D;
+        32 of 34162 endpoints miss, by 0.1578 ns in all
+      fail setup/bist/SS: -0.010779 ns, 25 of 33902 endpoints miss, by 0.1528 ns in all
+    PASS  clocks       41 of 41 items passed
+      slew/func/TT: 57.917 ps (at most 60), g_bank[2].u_bank.d_mask_q[3]$_SDFF_PN0_/CLK
+      port_skew/func/FF/clk: 0.043279 ns (at most 0.04685), g_bank[3].u_bank.lru_q[63]
+
+Hold is met in every mode (+6.7 ps), IR reads 1.62% on VDD and 1.59% on VSS at
+114.3 mW, and DRC, LVS, routing, gatesim, equivalence and the function checks pass
+(4.0 hits per cycle, latency 7). The next setup endpoints in the sign-off report
+are bank 1's ``lru_q[40]`` (-9.5 ps) and the ``scan_phase[0]`` output (-8.1 ps).
+Against the -70.6 ps, 18 endpoints and -398 ps listed for the eighth database,
+the worst slack and the TNS are better and the endpoint count is higher. The own
+checks::
+
+    SCAN PASS: 32 of 32 chains
+    MBIST PASS: bist_done after 2567 cycles, bist_fail all zero on 12 macros
+    RESET PASS: no control output unknown after either reset
+    PASS skew clk: 63.8 ps over 14990 flops (arrivals 416.7 to 480.6, mean 446.9), limit under 80 ps
+    PASS skew tclk_ph0: 58.3 ps over 3897 flops
+    PASS skew tclk_ph1: 57.0 ps over 3737 flops
+    PASS skew tclk_ph2: 63.3 ps over 3690 flops
+    PASS skew tclk_ph3: 63.5 ps over 3666 flops
+    PASS offset tclk_ph0 to tclk_ph1 ... tclk_ph3 to tclk_ph0: 2473.6 to 2520.5 ps
+    PASS slvt: 6.4% of cells (4981 of 78121), limit at most 35%
+    PASS hold_buffers: 5.80% of cell area (7123 cells, 726.9 of 12527.5 um2), limit under 8%
+    PASS floorplan_utilization: 48.2% in 2_6_scan.odb, target 48% +/- 1 point
+    PASS drop VDD: 0.48% at the worst phase's power, 0.60% at 1.25 times
+    PASS drop VSS: 0.50% at the worst phase's power, 0.62% at 1.25 times
+
+Second run: hand-off
+--------------------
+
+``make handoff`` built the views from the second run's final database in 525 s.
+``make check-views`` passed: LEF, DEF and GDS agree on size and on all 2,854 pins,
+the netlist's ports match the LEF, the 32 chains trace through 14,988 scan flops,
+and every setup, hold, clock-to-output and combinational arc of both models (7,044
+at each corner, 38 of them from ``rst_n`` and ``trst_n``) lies within 2 ps or 1% of
+flat timing; the largest difference was 0.00 ps. At a 5 fF port load the models
+read early by up to 3.40 ps at the slow corner (``cu0_rsp_data[171]``) and 4.39 ps
+at the fast one (``l2_req_addr[14]``), and the earliest clock-to-output arrival is up to 336.1 and
+239.6 ps before the latest, which the models give. ``make handoff-sims`` passed on
+the hand-off netlist and chain order (32 of 32 chains, MBIST on 12 macros, no
+control output unknown after either reset).
+
+.. image:: img/route_slew_balance.png
+   :width: 600
+
+The picture is the second run's final routing picture (``reports/final_routing.png``).

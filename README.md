@@ -8,28 +8,28 @@ The specification is in [doc/plan.rst](doc/plan.rst), the port-level contract in
 
 ## Targets and results
 
-The design is **not signed off**. The figures below are from one whole `make signoff SIGNOFF_FLAGS=--record THREADS=14`, with every stage from synthesis to GDS built by `make` and the project's own checks run after the command (RTL b685634, the SDC of d46db98, flow files as at 422bf41; run record Clock balance on the slew stage's extraction, on the clean build of run record Clean build from the checkout); `runs/signoff.csv` holds that run's figures, and `make signoff` ended with status 0. Sign-off's verdict is SIGNOFF OPEN: 26 checks pass, and slack and electrical fail on items listed in `signoff/pending` with their figures. Setup at SS misses by 63.1 ps in func (115 endpoints, TNS -3.04 ns) and bist (108 endpoints), worst from `l2_rsp_valid` through a hold buffer that the slew stage's hold repair on its global routes inserted, into an L2 link beat gate's enable; the worst slack is better than the eighth database's -70.6 ps, but the endpoints and TNS are worse than its 18 and -398 ps. Hold is met in every mode at every corner (+6.7 ps). 8 leaf buffer inputs below bank 0's request gates for phases 2 and 3 read up to 355.2 ps of slew at SS against 320 ps. The clocks group passes (clock pin slew up to 57.9 ps at TT), and `make check-skew` reads 63.8 ps within `clk`. Detailed routes differ from build to build: two clean builds of the flow before the slew stage's clock balance read -64.9 and -75.6 ps of setup, so a rebuild's figures can move. The hand-off views were built from this run's final database. Each figure names its run record in `runs/`.
+The design is **not signed off**. The figures below are from one whole `make signoff SIGNOFF_FLAGS=--record THREADS=14`, with every stage from synthesis to GDS built by `make` and the project's own checks run after the command (RTL b685634, the SDC of d46db98, the flow of 9a95a2e, whose slew stage script the next commit changes in a comment only; run record Clock balance on the slew stage's extraction, second run, on the clean build of run record Clean build from the checkout); `runs/signoff.csv` holds that run's figures, and `make signoff` ended with status 0. Sign-off's verdict is SIGNOFF OPEN: 26 checks pass, and slack and electrical fail on items listed in `signoff/pending` with their figures. Setup at SS misses by 10.8 ps in func (32 endpoints, TNS -157.8 ps) and bist (25 endpoints, TNS -152.8 ps), worst from the L2 link's beat read register to bank 3's miss table buffers; hold is met in every mode at every corner (+6.7 ps). 8 leaf buffer inputs below bank 0's request gates for phases 2 and 3 read up to 355.3 ps of slew at SS against 320 ps. The clocks group passes (clock pin slew up to 57.9 ps at TT), and `make check-skew` reads 63.8 ps within `clk`. Detailed routes differ from build to build: two clean builds of the flow before the slew stage's clock balance read -64.9 and -75.6 ps of setup, so a rebuild's figures can move. The hand-off views were built from this run's final database. Each figure names its run record in `runs/`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -63.1 ps (115 endpoints, TNS -3,042 ps), worst from `l2_rsp_valid` through a hold buffer (HB4xp67, 130 ps) into an L2 link beat gate's enable; bist -63.1 ps (108 endpoints, TNS -3,037 ps); capture and shift met | Clock balance on the slew stage's extraction |
-| Hold in every mode at SS and FF | met in every mode at every corner (worst +6.7 ps) | Clock balance on the slew stage's extraction |
-| Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | Clock balance on the slew stage's extraction, bench check |
-| Uncontended hit latency: at most 7 cycles | 7 | Clock balance on the slew stage's extraction, bench check |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on b685634; the four survivors are those of Bench and mutants and of Grant loop from registered requests (one proved equivalent, one unreached), all listed in their records | Clock balance on the slew stage's extraction |
-| Coverage: 90% of lines and branches | 100% and 100% on b685634, two exclusions with reasons | Clock balance on the slew stage's extraction |
+| 1,067 MHz: setup in func, capture and bist at SS, 0.63 V, 100 C | func -10.8 ps (32 endpoints, TNS -157.8 ps), worst from `u_l2_link.beat_read_q[0]` to bank 3's miss table buffers; bist -10.8 ps (25 endpoints, TNS -152.8 ps); capture and shift met | Clock balance on the slew stage's extraction, second run |
+| Hold in every mode at SS and FF | met in every mode at every corner (worst +6.7 ps) | Clock balance on the slew stage's extraction, second run |
+| Hits per cycle, all CUs without bank conflicts: at least 4.0 | 4.0 | Clock balance on the slew stage's extraction, second run, bench check |
+| Uncontended hit latency: at most 7 cycles | 7 | Clock balance on the slew stage's extraction, second run, bench check |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 19 of 20 on b685634; the four survivors are those of Bench and mutants and of Grant loop from registered requests (one proved equivalent, one unreached), all listed in their records | Clock balance on the slew stage's extraction, second run |
+| Coverage: 90% of lines and branches | 100% and 100% on b685634, two exclusions with reasons | Clock balance on the slew stage's extraction, second run |
 | About 50,000 cells | 55,342 logic cells and 14,994 flops at synthesis of d46db98, `MISS_ENTRIES` = 2; the miss tables, banks, arbiters and the link exceed their estimates | Ninth routed database; Cell count by unit |
 | Rectangle at 1.6:1, starting utilization 48% | 275.616 x 174.960 um die (48,221.8 um2, goal at most 48,400), fixed since RTL freeze; 48.2% at the floorplan | `make check-shares`, Ninth routed database |
-| Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check. The assertion of `rst_n` (937 ps) and `trst_n` (2,500 ps) is timed from the pin through the synchronizers to every port gate and register, and met | First sign-off run; CI's early run; Clock balance on the slew stage's extraction |
-| SLVT at most 35% of cells | 6.4% of 78,112 cells | `make check-shares`, Clock balance on the slew stage's extraction |
-| Skew under 80 ps within clk and each phase | 63.8 ps within `clk` over 14,990 flops; 58.3, 57.0, 63.3 and 63.5 ps within the four shift phases, with sign-off's SS parasitics. Sign-off's clocks group passes: clock pin slew up to 57.9 ps at TT (limit 60), port registers within 43.3 ps of the mean (limit 46.85) | `make check-skew`, Clock balance on the slew stage's extraction |
-| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,473.6 to 2,520.5 ps | `make check-skew`, Clock balance on the slew stage's extraction |
-| Hold buffers under 8% of cell area | 5.80% (7,114 cells) | `make check-shares`, Clock balance on the slew stage's extraction |
-| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.62% on VDD and 1.59% on VSS (sign-off's ir group, SRAM power estimated); shift 0.60% and 0.62% at 1.25 times (`make check-ir-shift`) | Clock balance on the slew stage's extraction |
-| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router and the ECO, clean-up and slew stages' routes; sign-off's routing check passes, grid on M8 and M9 | Clock balance on the slew stage's extraction |
-| DRC and LVS | DRC passes (0 violations) and LVS passes (black-box SRAMs, no device extraction in the kit) | Clock balance on the slew stage's extraction |
-| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 468 to 469 flops (14,988), checked in CI on the stitched global placement; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after either reset, on the final netlist | `make check-floorplan`, `make scan-shift`, `make mbist-netlist`, `make reset-x`, Clock balance on the slew stage's extraction |
-| Hand-off views | built from this run's final database by `make handoff` (558 s); `make check-views` passes (layout side, and every Liberty arc of both corners within 1% or 2 ps of flat timing, 38 combinational arcs from `rst_n` and `trst_n` included) and `make handoff-sims` passes (32 chains, MBIST on 12 macros, four-state reset) | Clock balance on the slew stage's extraction |
+| Port budgets: CU 375 ps, L2 470 ps, scan 4 ns | in the SDC of every mode; sign-off's sdc check. The assertion of `rst_n` (937 ps) and `trst_n` (2,500 ps) is timed from the pin through the synchronizers to every port gate and register, and met | First sign-off run; CI's early run; Clock balance on the slew stage's extraction, second run |
+| SLVT at most 35% of cells | 6.4% of 78,121 cells | `make check-shares`, Clock balance on the slew stage's extraction, second run |
+| Skew under 80 ps within clk and each phase | 63.8 ps within `clk` over 14,990 flops; 58.3, 57.0, 63.3 and 63.5 ps within the four shift phases, with sign-off's SS parasitics. Sign-off's clocks group passes: clock pin slew up to 57.9 ps at TT (limit 60), port registers within 43.3 ps of the mean (limit 46.85) | `make check-skew`, Clock balance on the slew stage's extraction, second run |
+| Phase offsets 2.5 ns plus or minus 0.2 ns at the flops | 2,473.6 to 2,520.5 ps | `make check-skew`, Clock balance on the slew stage's extraction, second run |
+| Hold buffers under 8% of cell area | 5.80% (7,123 cells) | `make check-shares`, Clock balance on the slew stage's extraction, second run |
+| Static IR drop 3% at 1.25 times (2.4% at the workload), workload and shift | workload 1.62% on VDD and 1.59% on VSS (sign-off's ir group, SRAM power estimated); shift 0.60% and 0.62% at 1.25 times (`make check-ir-shift`) | Clock balance on the slew stage's extraction, second run |
+| Signals on M1 to M7 | routed on M2 to M7 with no marker from the router and the ECO, clean-up and slew stages' routes; sign-off's routing check passes, grid on M8 and M9 | Clock balance on the slew stage's extraction, second run |
+| DRC and LVS | DRC passes (0 violations) and LVS passes (black-box SRAMs, no device extraction in the kit) | Clock balance on the slew stage's extraction, second run |
+| 32 balanced scan chains; MBIST and shift simulation on the final netlist | 32 chains of 468 to 469 flops (14,988), checked in CI on the stitched global placement; shift, capture and unload pass on all 32, MBIST passes on all 12 macros, no control output unknown after either reset, on the final netlist | `make check-floorplan`, `make scan-shift`, `make mbist-netlist`, `make reset-x`, Clock balance on the slew stage's extraction, second run |
+| Hand-off views | built from this run's final database by `make handoff` (525 s); `make check-views` passes (layout side, and every Liberty arc of both corners within 1% or 2 ps of flat timing, 38 combinational arcs from `rst_n` and `trst_n` included) and `make handoff-sims` passes (32 chains, MBIST on 12 macros, four-state reset) | Clock balance on the slew stage's extraction, second run |
 
 Every check that is not met stands in `signoff/pending` with its figure. The RTL was frozen at b154945 (see the plan, section RTL freeze) and changed four times since, each for a reason named in its commit: the scheduler view (648c4f1), the fill and BIST selects (bb433d0), the stage A grant loop (929751c), and each miss table's copy of the announced slot with the start-up credit held back a cycle in which a beat leaves (3cded8f), for the slot path into the miss tables and for a return credit that `make late-ready-credit` showed lost when `l2_req_ready` rose at edge 63 or later. The models, bench, mutants and coverage ran again on each, and each had a design review (see the review's Select review, Grant loop review and Slot copy review). The fifth change (b685634) mends three bugs: the return buffer's grant hold, the choice between the march and the tag clear at the end of an MBIST drain, and the BIST compare. The bench, mutants and coverage ran again on it; the Murphi models were not run again and the change had no design review.
 
@@ -76,4 +76,4 @@ The project needs the `signoff` command (version 1.6 or later), which is the pro
 | `make classes STAGE=6_final MODE=func CLASSES_PARASITICS=FILE` | the failing endpoints of a saved stage grouped by start and end register, with counts, worst slack and clock arrivals, in one mode (func, capture or bist) on placement estimates or a SPEF; a diagnosis report, not a check |
 | `make bumps` | regenerates `signoff/bumps.toml`, the bump feed points on the M9 straps, from the floorplan's grid |
 
-The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day, in two runs of the tenth database's trial and in two runs of a clean build of 1bf4f1a (Clean build from the checkout), whose figures are not the trial's; the same tree gave 88.6 ps of skew before the balance at eight threads and 107.6 ps at six (Tenth routed database); the detailed route did not repeat (Sixth database rebuilt), and two clean builds of 1bf4f1a read -64.9 and -75.6 ps of setup at sign-off (Clean build from the checkout), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout, with an empty HOME) took 957 s on 422bf41 beside a slew stage, 948 s on 4cd8adf beside a slew stage's detailed route, 787 s on a clean checkout of 4420256 beside the view checks of a hand-off, 781 s on 539d635 beside a sign-off run's clocks group, 780 s on 7162159 beside the own checks of a sign-off run, 764 s on 9009602 (with the chain stitching and check), 705 s on 80f0e84 beside a sign-off clocks run, 730 s on 8249412 beside the flow's global placement and tree stages, and 557 s on 38cd663 beside the tree and global route stages, on a machine where synthesis took 4 minutes and global placement 202 to 258 s. Earlier runs on a slower machine took 1,124 to 1,627 s (1,256 s on fcfa81e beside sign-off's clocks check on four jobs), over the 20-minute aim in all but one, with synthesis (about 7.5 minutes), the grid (2 minutes) and global placement (about 10) as most of it.
+The front stages run on eight threads, the back-end stages on six and detailed routing on ten. At these counts the tree stage repeated to the tenth of a picosecond in three rebuilds from clean checkouts, and the global route stage repeated in two runs on one day, in two runs of the tenth database's trial and in two runs of a clean build of 1bf4f1a (Clean build from the checkout), whose figures are not the trial's; the same tree gave 88.6 ps of skew before the balance at eight threads and 107.6 ps at six (Tenth routed database); the detailed route did not repeat (Sixth database rebuilt), and two clean builds of 1bf4f1a read -64.9 and -75.6 ps of setup at sign-off (Clean build from the checkout), and the global route stage of ac179a4 did not give the earlier sixth database's figures (Sub-tree balance on the global routes). CI (`.ci/run` on a clean checkout, with an empty HOME) took 932 s on 9a95a2e beside sign-off's own checks and a hand-off, 918 s on bcfecb9 beside a slew stage's dry run, 957 s on 422bf41 beside a slew stage, 948 s on 4cd8adf beside a slew stage's detailed route, 787 s on a clean checkout of 4420256 beside the view checks of a hand-off, 781 s on 539d635 beside a sign-off run's clocks group, 780 s on 7162159 beside the own checks of a sign-off run, 764 s on 9009602 (with the chain stitching and check), 705 s on 80f0e84 beside a sign-off clocks run, 730 s on 8249412 beside the flow's global placement and tree stages, and 557 s on 38cd663 beside the tree and global route stages, on a machine where synthesis took 4 minutes and global placement 202 to 258 s. Earlier runs on a slower machine took 1,124 to 1,627 s (1,256 s on fcfa81e beside sign-off's clocks check on four jobs), over the 20-minute aim in all but one, with synthesis (about 7.5 minutes), the grid (2 minutes) and global placement (about 10) as most of it.
